@@ -1,0 +1,23 @@
+# Bobbin-SMA tile: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 52000                  # twice the planned 26,000 cells of one tile
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% static drop per rail; the top's grid has 2%
+
+[routing]
+top_layer = "M5"               # the tile routes on M1 to M5
+top_supply_layer = "M5"        # the top's grid joins the tile's on M5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889              # 1.125 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
