@@ -1,0 +1,131 @@
+========================
+Bobbin-SMA design review
+========================
+
+The plan was reviewed against the requirements alone by reviewers who had no
+part in it. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show. The plan was then fixed. Rows R1 to
+R10 come from that review, and rows R11 to R13 from a second review of the plan
+against the requirements. The table gives the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. The testbench runs
+are described in the specification, section Sign-off and verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At peak with 16 steps, a step frees its activation bank only when the
+       credit of its last window returns. The sixteen beats of the step after
+       next then take 16 cycles, so every second step starts four cycles late
+       (32 windows in 36 cycles, 89%).
+     - high
+     - A staging register in each tile in front of the two banks. The tile
+       moves the beat into its bank when the last window of the step using the
+       bank pops, and ``a_ready`` follows the staging registers, which the top
+       infers from credits.
+     - peak, ``peak_window_rate_pct`` = 100
+   * - R2
+     - With two prefetch entries, each busy three cycles, windows issue in
+       cycles 0, 1, 3, 4, 6 (67%).
+     - high
+     - Three prefetch entries.
+     - peak, and the assertion that no issue slot is lost
+   * - R3
+     - Rounding after the shift loses the fraction. An accumulator of 3 with
+       shift 1 gives 1 instead of 2, and -5 with shift 2 gives -2 instead of
+       -1.
+     - medium
+     - The integer form on the 48-bit product, with separate rounding
+       constants for negative and non-negative products, then saturation.
+     - requant
+   * - R4
+     - In the first step of a block, a row with 12 survivors and 8 lanes
+       clears its accumulator on both passes, so the second pass overwrites
+       the first.
+     - medium
+     - Only the first pass clears.
+     - dense
+   * - R5
+     - A full chunk needs 256 write cycles against a 128-cycle drain, so the
+       plan's claim that loading is hidden fails, and a one-block chunk stalls
+       the switch for about 128 cycles.
+     - medium
+     - The decoder holds one packet, so a packet costs one stream cycle. At
+       most 32 packets are hidden in a drain, a one-block chunk costs the
+       slots of its packets, and the peak is measured with metadata preloaded.
+     - layer, with its cycle count
+   * - R6
+     - The prefetch reads past the end of a block, so the first two windows
+       after a layer switch carry the indexes of the old layer.
+     - medium
+     - The switch empties the prefetch buffer, discards a read in flight and
+       restarts at word 0 of the new bank.
+     - layer
+   * - R7
+     - The registered ``w_ready``, ``a_ready`` and ``r_valid`` are still high
+       in the two cycles after the edge that samples ``rst_n`` low, so
+       transfers are accepted and then lost.
+     - medium
+     - The three registers are cleared straight from ``rst_n``, a transfer at
+       the sampling edge is discarded, and the Interface document gives both
+       cycles.
+     - reset, reset1
+   * - R8
+     - A registered ``scan_en`` is itself a chain flop in shift, so every tile
+       chain alternates between shift and capture.
+     - medium
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered,
+       and ``scan_en`` reaches the flops and clock gates through a buffer tree.
+     - scan shift simulation of all 136 chains on the scan-inserted netlists
+   * - R9
+     - The locked sizes of 52,000 and 32,000 cells were read as ceilings that
+       the sign-off size ratio would break at 45,000 cells.
+     - not a fault
+     - None. The locked figure is the planned size at twice the estimate, so
+       sign-off allows 78,000 and 48,000 cells. The plan now says so.
+     - trial synthesis cell count per level, in the runs table
+   * - R10
+     - The requirements accept 6 to 10 lanes. With 6 or 7 lanes a dense row
+       takes three passes and a step 48 cycles, above the 32 that the
+       requirements allow.
+     - medium
+     - LANES is limited to 8 to 10.
+     - dense, ``dense_step_cycles`` <= 32
+   * - R11
+     - A reset of one cycle in mid-traffic. The top counts again from the edge
+       after the pulse, while the tile, one register later, still pops a window
+       and returns its credit at that edge. The top ends with five credits for
+       a four-entry queue, a fifth window can overwrite an entry, and the test
+       for returned credits before a drain goes wrong.
+     - high
+     - The top holds its credit counters, beat counters and sequencer in reset
+       until the tiles have left reset, whatever the pulse length.
+     - reset1
+   * - R12
+     - The engine is idle and the last metadata packet of a chunk is followed
+       at once by a layer switch. The switch only waited for an idle engine,
+       so the banks swapped while words were still being written, and the last
+       windows of the chunk used stale indexes.
+     - medium
+     - The switch also waits until the decoder has written all four words of
+       the packet it holds.
+     - layer, with a metadata packet just before a switch and a check of the
+       last four windows
+   * - R13
+     - Port budgets count from the block's own clock arrival, with only an
+       upper limit, while the neighbours are balanced to 590 ps. A tree with a
+       mean of 430 ps passes every planned check, but ``a_ready`` changes at
+       the port before the shared buffer captures (a hold failure), and the
+       inputs lose 160 ps of setup.
+     - high
+     - The port registers get a target arrival of 560 to 590 ps at SS, and
+       port setup and hold are also checked against an external clock at the
+       neighbours' latency in both corners.
+     - port arrival check after the clock tree, open until the clock tree
+       exists

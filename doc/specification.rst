@@ -1,0 +1,634 @@
+========================
+Bobbin-SMA specification
+========================
+
+Bobbin-SMA is a sparse INT8 matrix engine for the NPU of a mobile application
+processor, which carries two of them. It multiplies weights stored 2:4 sparse
+with activations that carry a zero bitmap, adds the products into INT32
+accumulators and returns requantized INT8 results. The engine is built on ASAP7
+and runs at 1.125 GHz (889 ps). It consists of sixteen instances of one hardened
+tile (``sma_tile``) under a top level (``sma_top``). The top holds the
+sequencer, the packet decoder, two 256x32 metadata SRAMs and four requantize
+lanes. The planned size is 26,000 cells per tile and 16,000 in the top, about
+432,000 placed cells in all and 42,000 unique.
+
+The ports, packet formats and registers are specified in the Interface document.
+
+
+Parameters
+==========
+
+The sizes below are fixed in the package ``sma_pkg``.
+
+========== ====== ===================================================
+Parameter  Value  Meaning
+========== ====== ===================================================
+TILES      16     tile instances, in a 4 by 4 array
+COLUMNS    4      tile columns, each with a broadcast register
+CHANNELS   16     output channels per step and accumulators per pixel
+POSITIONS  32     dense positions covered by one window
+WEIGHTS    16     stored weights per window
+LANES      8      dot-product lanes per pixel row
+========== ====== ===================================================
+
+LANES moves the tile size more than any other choice. It is set after trial
+synthesis to the value from 8 to 10 that brings the tile nearest 26,000 cells,
+and the RTL must work for any value in that range. Values of 6 and 7 are
+excluded, because a dense row would then need three passes and a step would
+take 48 cycles.
+
+
+Function
+========
+
+Windows
+-------
+
+A window is the weights of one output channel over 32 dense positions of the
+reduction. Because the weights are 2:4 sparse, a window stores 16 signed INT8
+weights, two for each group of four positions, and a 2-bit index for each weight
+that names its position within the group. Weight j belongs to group j/2 (rounded
+down) and meets the activation at dense position 4(j/2) + index\ :sub:`j`. The
+two weights of a group may carry the same index, and each of them is then paired
+with that activation on its own.
+
+The 128 weight bits come from the weight stream and the 32 index bits from the
+current metadata bank. The top joins them and broadcasts the window to all
+sixteen tiles, one window a cycle at peak.
+
+Pixels and activations
+----------------------
+
+Tile k holds pixel 2k in its row 0 and pixel 2k+1 in its row 1, so the array
+covers 32 pixels. The activation window of a pixel is 32 signed INT8 values and
+a 32-bit zero bitmap, and one 576-bit activation beat fills both pixels of one
+tile. The bitmap alone decides whether a pair is dropped. An activation of 0
+whose bit is clear is multiplied like any other value, and a non-zero activation
+whose bit is set is dropped.
+
+Each tile has two activation banks, which consecutive steps use in turn, and a
+576-bit staging register in front of them. Step g, counted from reset across
+blocks and layers, uses bank g mod 2.
+
+Selection, compaction and passes
+--------------------------------
+
+In each row, sixteen 4:1 selectors fetch the activation that matches each
+weight. A pair survives when the zero bit of its selected activation is clear.
+The survivors are ranked in ascending weight order, and a two-level prefix
+compaction packs them into the LANES dot-product lanes.
+
+The first pass takes the survivors of rank 0 to LANES-1. A row with more than
+LANES survivors takes a second pass for the remaining ranks, of which there are
+at most 16-LANES, so two passes are always enough. While a row makes its second
+pass, its four-entry window queue backs up. A row without survivors still makes
+one pass with a sum of 0.
+
+Accumulation
+------------
+
+The lanes multiply, an adder tree sums the products exactly, and the sum of the
+pass goes into the accumulator of the window's channel. Each row has 16 signed
+32-bit accumulators, one per output channel, which wrap modulo 2\ :sup:`32`.
+
+In the first step of a block, the first pass of each window overwrites its
+accumulator instead of adding to it. A second pass always adds, so it cannot
+discard the first pass of the same window. The accumulate stage is a single-cycle
+read-modify-write, which is why a second pass into the same channel in the next
+cycle needs no forwarding.
+
+Steps, blocks and chunks
+------------------------
+
+A step is 16 windows, channels 0 to 15 in that order, over one 32-position slice
+of the reduction for all 32 pixels. It takes 16 cycles when no row has more
+survivors than lanes and 32 cycles when all rows are dense.
+
+A pixel block is STEPS steps, where STEPS is 1 to 16 and set by a configuration
+register. After the last step the accumulators hold the final sums, and the
+block drains through the requantize lanes to the result stream. Window n of a
+block, with n = 16s + c for step s and channel c, takes its indexes from word n
+of the current metadata bank.
+
+A layer chunk is the metadata of up to 256 windows (16 channels by up to 16
+steps). The current bank serves all blocks of the chunk, and each block reads
+words 0 to 16 × STEPS − 1 again. The other bank, the load bank, takes the next
+chunk from metadata packets. A layer switch makes the load bank current.
+
+The peak rate is one window a cycle, which is 1,024 dense-equivalent MACs (32
+positions for each of 32 pixels). It holds between drains while no row has more
+survivors than lanes.
+
+Metadata loading
+----------------
+
+Each metadata SRAM writes one 32-bit word a cycle, and a metadata packet
+carries four words. The decoder therefore holds one packet and writes its words
+over the next four cycles while windows keep flowing, so a metadata packet costs
+one stream cycle. The next metadata packet waits until the held packet has been
+written.
+
+A full chunk is 64 packets and 256 write cycles. During a drain of 128 cycles
+the stream carries no windows, so at most 32 packets are hidden in one drain.
+The next chunk loads without cost when the current chunk serves two or more
+blocks and you send its packets behind the last weight packet of a block. A
+chunk that serves a single block costs the stream cycles of its packets.
+
+Requantization
+--------------
+
+The top drains a block through four requantize lanes, one result each per
+cycle. A lane takes the accumulator a of channel c and the active registers
+SCALE[c] and SHIFT, and computes the INT8 result r as follows.
+
+.. math::
+
+   p &= a \cdot \mathrm{SCALE}[c] \quad \text{(48-bit signed, scale zero-extended)}
+
+   q &= p \quad \text{for SHIFT} = 0
+
+   q &= (p + 2^{s-1} - 1) \gg s \quad \text{for } p < 0,\ s = \mathrm{SHIFT} = 1 \ldots 47
+
+   q &= (p + 2^{s-1}) \gg s \quad \text{for } p \ge 0,\ s = \mathrm{SHIFT} = 1 \ldots 47
+
+   r &= \min(127, \max(-128, q))
+
+The shift is arithmetic. The result is rounded to nearest with ties away from
+zero, and the sum before the shift is formed in 49 bits to avoid an overflow at
+a SHIFT of 47. For example, a = 3 with a scale of 1 and a shift of 1 gives 2,
+and a = -5 with a shift of 2 gives -1.
+
+
+Pipeline
+========
+
+A window passes through the stages below, one edge each. The first three are in
+the top and the rest in the tile.
+
+==== ====================================================== =====
+Edge Stage                                                  Level
+==== ====================================================== =====
+E1   weight port register (two-entry skid buffer)           top
+E2   issue register, weights joined with prefetched indexes top
+E3   column broadcast register, one copy per tile column    top
+E4   window queue entry                                     tile
+E5   selectors                                              tile
+E6   compaction level 1                                     tile
+E7   compaction level 2                                     tile
+E8   multipliers                                            tile
+E9   adder tree                                             tile
+E10  accumulator                                            tile
+==== ====================================================== =====
+
+When no row stalls and nothing holds the issue, a window reaches its
+accumulator ten cycles after it is registered at the weight port. The limit is
+14 cycles, because the drain and the layer switch of the sequencer rely on it to
+know when the tile pipeline has emptied. The four spare cycles are the only
+margin for adding stages, and an assertion checks the limit.
+
+
+Flow control
+============
+
+Credits
+-------
+
+The top keeps a credit counter for each tile, which starts at 4, the depth of
+the window queue. A window is issued only when all tiles have a credit, and a
+credit that arrives in the same cycle counts. The tile returns a credit
+(``win_credit``) when both of its rows have popped the window.
+
+The credit loop is four cycles long. It runs from the issue register (E2)
+through the column register (E3) and the queue entry (E4) to the credit register
+in the tile (E5, set in the cycle the entry is popped), and back to the issue
+decision. Four queue entries therefore sustain one window a cycle, and no stage
+may be added on this loop. An assertion checks its length.
+
+Activation banks and the staging register
+-----------------------------------------
+
+A beat goes into the staging register of its tile and waits there until the
+bank it is for has been released. The tile moves the beat into that bank itself,
+in the cycle in which the last window of the step that used the bank
+(``win_last``) pops from both rows. The top knows that a staging register has
+emptied once the tile has returned the credit for that window, so the tile needs
+no release signal.
+
+The staging register is needed for the peak rate. With two banks alone, step s
+frees its bank only when the credit of its last window returns, four cycles
+after issue. The sixteen beats of step s+2 then take 16 cycles in tile order, so
+every second step would start four cycles late (32 windows in 36 cycles). With
+the staging register, the beats of step s+2 arrive during step s+1 and wait a
+few cycles at most.
+
+Each tile can hold three beats, one in each bank and one in the staging
+register. ``a_ready`` is high when the tile of the next beat holds fewer than
+three beats whose steps have not been released. A step is released when the
+credit of its last window returns.
+
+The top issues a window of step s only after all sixteen beats of step s have
+been accepted. A window reaches the selectors at least three cycles after its
+issue, which is later than its beat reaches the bank.
+
+Metadata prefetch
+-----------------
+
+The indexes are read ahead into a three-entry prefetch buffer, so the SRAM
+address is not on the issue path. The prefetch reads words 0 to 16 × STEPS − 1 of
+the current bank in order and then starts again at word 0 for the next block.
+
+The read is decided from the registered occupancy of the buffer, and the SRAM
+data is captured a cycle after the read. An entry is therefore busy for three
+cycles from the issue that empties it to the issue that uses its next word. Two
+entries would give only two windows in three cycles, so three are needed for
+one window a cycle.
+
+
+Sequencing
+==========
+
+Issue
+-----
+
+A window is issued when all of the following hold:
+
+* a weight packet is at the head of the weight port,
+* a prefetched index word is ready,
+* each tile has a credit, counting one that arrives in that cycle,
+* all 16 beats of the window's step have been accepted,
+* no drain is in progress.
+
+A block starts with its first weight packet. The sequencer counts windows and
+steps against the active STEPS, sets ``win_clear`` on the windows of step 0 and
+``win_last`` on channel 15 of each step, and names the bank of the step on
+``win_bank``.
+
+Drains
+------
+
+After the last window of a block, the block drains once all credits have
+returned and the tile pipeline has emptied. The drain reads 128 results of four
+channels each, pixel 0 to 31 and, for each pixel, channel groups 0 to 3. For
+pixel p it sends a request to tile p/2 with ``drn_pixel`` = p mod 2 and the
+group on ``drn_group``. The tile answers on ``res_data`` one cycle later, each
+column ORs the answers of its four tiles, and the top selects the column of the
+requested tile. The four sums then pass the requantize lanes into the result
+FIFO, whose output register drives ``r_valid`` and ``r_data``.
+
+The top holds the requests while the result FIFO cannot take all results in
+flight, so a slow receiver only slows the drain. No window of the next block is
+issued before the drain has read all accumulators.
+
+Layer switches
+--------------
+
+A control packet can request a layer switch. The switch waits until both of
+these hold:
+
+* the engine is idle, which means that all windows of a started block have been
+  issued, the drain has finished and the requantize lanes are empty (results may
+  still sit in the result FIFO),
+* the decoder has written all four words of any metadata packet it holds.
+
+Then, in one cycle, the banks swap, the prefetch buffer is emptied and a read in
+flight is discarded, the prefetch restarts at word 0 of the new current bank,
+the write pointer of the new load bank is set to 0, and the shadow SCALE, SHIFT
+and STEPS_M1 registers are copied into the active ones.
+
+The second condition matters when the last metadata packet of a chunk is
+followed at once by the switch. Without it the banks would swap while words are
+still being written, and the last windows of the new chunk would use stale
+indexes.
+
+
+Reset
+=====
+
+There is one clock domain, so a reset always covers the whole engine. The reset
+``rst_n`` is synchronous and active low. It is registered in the top and again
+in each tile. The ``w_ready``, ``a_ready`` and ``r_valid`` registers are also
+cleared straight from ``rst_n``, so no port accepts a transfer while the logic
+behind it is in reset.
+
+The top holds its tile-facing state (credit counters, beat counters and the
+sequencer) in reset until the tiles have left reset, whatever the length of the
+pulse. This is needed because the reset register of a tile follows that of the
+top by one cycle. After a one-cycle reset in mid-traffic a tile can still pop a
+window and return its credit at the edge after the pulse, and a top that
+already counted again would end with five credits for a four-entry queue.
+
+After reset the configuration registers hold their reset values, bank 0 is
+current, the write pointer is 0, and the accumulators, queues, banks and result
+FIFO are empty. The SRAM contents are kept, and they are undefined after
+power-up. The exact cycles at the ports are given in the Interface document,
+section Reset.
+
+
+Scan
+====
+
+The design has full scan. Every flop is a scan flop, which the synchronous
+reset allows. The RTL contains no clock gates, and synthesis infers ICGx1 gates
+from the register enables, with their SE pin on ``scan_en``.
+
+Each tile has eight chains and the top has eight, so 136 chains reach the ports
+of the top. No chain crosses a partition, and no lockup latch is needed between
+the levels. The chains exist only in the scan-inserted netlists.
+
+``scan_en`` is not registered. A registered copy would itself sit on a chain,
+so each chain would alternate between shift and capture. It goes from the pin
+through a buffer tree, built in the layout, to the scan-enable pins of the flops
+and clock gates, in each tile and in the top.
+
+The ASAP7 scan flops have only an inverting output, and the chains are stitched
+from that output to the next scan input. Each flop therefore inverts the bit
+that it shifts, and a bit leaves a chain of n flops after n shift cycles,
+inverted when n is odd. The scan shift simulation expects this.
+
+
+Clocking
+========
+
+Modes and corners
+-----------------
+
+There is one clock, ``clk``, and no asynchronous domain.
+
+====== =========== ======== ================================
+Mode   ``scan_en`` Period   Use
+====== =========== ======== ================================
+func   0           889 ps   operation at 1.125 GHz
+shift  1           10 ns    scan shift at 100 MHz
+====== =========== ======== ================================
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. OCV is 5% early and late
+on cells and nets. Setup and hold are closed at SS (0.63 V, 100 C), and hold is
+also closed at FF (0.77 V, 0 C).
+
+Insertion delay and skew
+------------------------
+
+Insertion delay is at most 590 ps at SS, late derate included, from the ``clk``
+pin to every flop, tiles included. About 60,000 flops sit under this cap, which
+leaves few buffer levels. It is split as follows.
+
+=================================== =======
+Part                                Budget
+=================================== =======
+pin to each tile clock pin          280 ps
+tile clock pin to its flops         280 ps
+balancing                           30 ps
+total                               590 ps
+=================================== =======
+
+Skew across all flops is at most 100 ps at each corner.
+
+================================================ =======
+Part                                             Budget
+================================================ =======
+inside a tile                                    40 ps
+across the sixteen tile clock pins               30 ps
+between the top's flops and the tiles' mean      30 ps
+total                                            100 ps
+================================================ =======
+
+The clock of the top is a designed tree. A trunk runs from the pin to the
+center of the array, and an H-tree reaches the sixteen tile clock pins. A
+separate balanced branch feeds the flops and SRAMs of the top, which are delayed
+to the mean arrival of the tiles. The port registers have a target of their own,
+given under Port register arrival.
+
+Port timing
+-----------
+
+Every stream signal is registered at the boundary. A port budget counts from
+the mean clock arrival at the port registers, and the budget of each stream
+applies in both directions. The outside share belongs to the neighbour, and the
+inside share is the rest of the cycle, of which the 27 ps setup uncertainty is
+part.
+
+================= ================================= ======== ========
+Port              Signals                           Outside  Inside
+================= ================================= ======== ========
+weight stream     ``w_valid``, ``w_type``,          355 ps   534 ps
+                  ``w_data``, ``w_ready``
+activation stream ``a_valid``, ``a_data``,          445 ps   444 ps
+                  ``a_ready``
+result stream     ``r_valid``, ``r_data``,          400 ps   489 ps
+                  ``r_ready``
+reset             ``rst_n``                         445 ps   444 ps
+scan, in func     ``scan_en``, ``scan_in``,         200 ps   689 ps
+                  ``scan_out`` (held by the tester)
+every port, shift all                               4 ns     6 ns
+================= ================================= ======== ========
+
+So ``w_ready`` has an output delay of 355 ps and ``r_ready`` an input delay of
+400 ps.
+
+Port register arrival
+---------------------
+
+The budgets above are referenced to the arrival of the block itself, and the
+insertion check only caps that arrival. The neighbours (the second engine and
+the shared buffer) are balanced to 590 ps. A port register that sees the clock
+much earlier launches its output before the neighbour has captured the previous
+value, and its inputs lose the same time of setup. With a tree mean of 430 ps,
+for example, ``a_ready`` would change at the port about 520 ps after the edge at
+the pin, before the shared buffer captures at 590 ps, and a check against the
+arrival of the block would still pass.
+
+The port registers therefore have a target arrival as well as the cap. At SS
+the clock must reach each port register between 560 and 590 ps. The upper end
+is the cap. The lower end leaves at most 30 ps against the neighbours, the share
+of skew that the flops of the top already have against the tiles. At the lower
+end an input loses 30 ps of its inside share, and an output must take at least
+38 ps (30 ps and the 8 ps hold uncertainty) from the clock at its register to
+the pin, which the layout meets with hold buffers where needed.
+
+Port setup and hold are also checked against an external clock at the latency
+of the neighbours, in both corners, with the budgets above. That latency is
+590 ps at SS. At FF it is the FF arrival of the port registers scaled by 590 ps
+over their SS arrival, on the assumption that the trees of the neighbours scale
+with the corner like this one. The arrival exists only once the clock tree is
+built, so the target and this check stay open in the layout until then.
+
+Tile port budgets
+-----------------
+
+Each tile input comes from a column register of the top through the channel
+and the column bus. Each tile output goes to a register of the top, through the
+column bus and either the column OR of the drain or the credit count and the
+issue decision. The tile side of each path is a register and at most the height
+of the tile in wire, while the top side crosses up to four tile rows and the
+column logic.
+
+The tile therefore gets 30% of the cycle (267 ps, uncertainty included) and the
+top 70% (622 ps). The constraints of the tile set an input and output delay of
+622 ps, counted from the mean clock arrival in the tile, on all ports except
+``clk``, ``scan_en``, ``scan_in`` and ``scan_out``. The credit path is the
+longest on the top side. Flat timing across the hierarchy is the check that
+signs these paths off.
+
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a logic-only rectangle, 1.5 wide by 1 high, at 57% utilization in
+the final routed database. Its outline is derived from the cell estimate.
+
+============================ ============== =================================
+Quantity                     Value          Basis
+============================ ============== =================================
+cells                        26,000         estimate
+mean cell area               0.131 um²      nine sites of 0.054 by 0.27 um,
+                                            an estimate
+cell area                    3,410 um²
+utilization                  57%
+tile area                    5,980 um²
+outline                      95 by 63 um    width to height 1.5
+============================ ============== =================================
+
+The outline is an estimate and is set again from the measured cell area before
+RTL freeze (see the README's results table).
+
+All signal pins and the clock pin are on the north edge, on the vertical layers
+M3 and M5, because the top feeds each tile from the channel above it. The 898
+pins use about a fifth of the 2,638 M3 and 1,979 M5 tracks along that edge.
+Row 0 fills the west half of the tile and row 1 the east half. Each half runs
+from its window queue and activation banks at the north edge, through the
+selectors and the compaction, down to the multipliers and accumulators at the
+south edge. This splits the two compaction crossbars, which would otherwise
+crowd the center of the tile. The tile routes on M1 to M5.
+
+Top
+---
+
+The tiles stand in a 4 by 4 array, all in R0, with channels of 10 um. A band
+along the north edge holds the logic of the top. The die is near-square, with
+width to height at most 1.2, and the margin on the west, east and south edges is
+10 um, the width of a channel, for the edge wiring and the power grid.
+
+================================ ====================== ========
+Quantity                         Derivation             Value
+================================ ====================== ========
+array width                      4 x 95 + 3 x 10 um     410 um
+array height                     4 x 63 + 3 x 10 um     282 um
+die width                        410 + 2 x 10 um        430 um
+least die height                 430 / 1.2              358 um
+die height                       rounded up             360 um
+band height                      360 - 282 - 10 - 10 um 58 um
+================================ ====================== ========
+
+The band height subtracts the south margin and a 10 um channel between the band
+and the first tile row. It is set by the aspect limit and is more than the 42 um
+of the SRAMs. The logic of the top needs far less area (about 2,100 um² of cells
+at the same mean cell area, an estimate, and 700 um² of SRAM in about
+25,000 um²). All these sizes follow the tile outline and are estimates until it
+is measured.
+
+In the band, the weight port and the decoder sit at the middle of the north
+edge, with the SRAMs and the sequencer beside them and a broadcast register
+above each column. The activation port is at the west end and the drain mux,
+the requantize lanes and the result FIFO at the east end. Each SRAM (8.36 by
+42 um, pins on M4 along one long side) stands with its pin side toward the
+decoder, the one east of it in R0 and the one west of it mirrored (MY), with a
+keep-out of 2 um around it.
+
+Each tile column has a vertical bus on M7 over the tiles. It carries the window
+(169 signals), the activation beat with its strobes (581), the drain requests
+and the ORed results (135), the credits (4) and the scan wires of four tiles
+(64), and drops to the pins of each tile in the channel above it. That is about
+950 of the 1,484 M7 tracks over a column of 95 um, an estimate, so the M7 power
+straps over the tiles are kept sparse and M6 carries most of the grid of the
+top. The top routes on M1 to M7.
+
+========== ================================== ======= ================
+Edge       Ports                              Pins    Layers
+========== ================================== ======= ================
+north      weight stream, ``clk``, ``rst_n``  134     M5, M7
+west       activation stream, beside the band 578     M4, M6
+east       result stream, beside the band     34      M4, M6
+south      scan ports                         273     M5, M7
+========== ================================== ======= ================
+
+The 58 um of the band on the west edge offer 1,208 M4 and 906 M6 tracks for the
+578 activation pins.
+
+Power
+-----
+
+M8 and M9 carry the power grid of the SoC, so the power pins of the top are on
+M7. The grid of a tile ends in M5 straps, which the M6 straps of the top join.
+Static IR drop is at most 3% per rail, shared out between the levels because
+their drops add.
+
+====================================== ======
+Part                                   Limit
+====================================== ======
+grid of the top, feed point to tile    2%
+inside a tile                          1%
+total per rail                         3%
+====================================== ======
+
+The drop of the top is computed from feed points where the M8 straps of the SoC
+cross the M7 straps of the top, at the strap pitch that the Integration notes
+assume in section Power. Each metadata SRAM is counted at 6 mW. The SRAM model
+is an abstract one with a single typical corner, so each drop and timing
+figure that rests on the SRAMs is an estimate.
+
+Vt mix
+------
+
+In each tile and in the top, SLVT cells are at most 28% of cells and RVT cells
+at least 30%, to meet the standby leakage budget of the NPU. The mix is counted
+over standard cells other than taps, fill and decap in the routed database.
+Timing is closed first with LVT and SLVT cells, and cells with slack are then
+moved to RVT without new setup or hold violations at SS or FF.
+
+
+Sign-off and verification
+=========================
+
+The levels are ``sma_tile`` and ``sma_top``. Their locked planned sizes are
+52,000 and 32,000 cells, twice the estimates, because synthesis settings alone
+move the count by half. The design is still sized to the estimates through
+LANES.
+
+Sign-off runs the testbench on the RTL and the netlists and checks the timing,
+the electrical rules, the layout and the IR drop. Short scripts of the project
+cover the rest: flat timing across the hierarchy, insertion delay and skew, the
+port register arrival and the check against the external clock, the Vt mix,
+utilization, the aspect of the die, the scan shift through all chains, and a
+four-state simulation in which no control output is unknown after reset.
+
+The testbench is self-checking against a reference model written from this
+specification and the Interface document. It has the runs below, and its
+assertions check the 14-cycle latency, the four-cycle credit loop and that no
+cycle goes without an issue while a window, the credits and the activations are
+all available.
+
+=========== =========================================================== ==============================
+Run         Traffic                                                     Figure or check
+=========== =========================================================== ==============================
+workload    sustained sparse traffic over two layers                    throughput, activity for power
+peak        STEPS = 16, metadata preloaded, no row above its lanes      ``peak_window_rate_pct`` = 100
+dense       no activation marked zero, second passes from step 0        ``dense_step_cycles`` <= 32
+stalls      random stalls on every stream, two seeds                    results
+reset       reset of several cycles in mid-traffic                      ports at the sampling edge,
+                                                                        transfer in first ready cycle
+reset1      one-cycle reset under full traffic, then dense windows      credits, results, transfer in
+                                                                        first ready cycle
+layer       back-to-back switches, metadata loaded during drains,       results, cycle count
+            a one-block chunk, a metadata packet just before a switch
+requant     ties at shift 1 for both signs, shifts 0 and 47, the        results
+            extreme reachable accumulators, saturation at both ends
+=========== =========================================================== ==============================
+
+``peak_window_rate_pct`` is 100 times the windows issued over the cycles from
+the first to the last issue between drains. ``dense_step_cycles`` is the
+number of cycles of one step in which no activation is marked zero. Each run
+also compares all results with the model. The measured figures are in the
+README's results table.
