@@ -1,0 +1,31 @@
+# Tile constraints, scan shift mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold scan_en high: during shift every scan flop takes SI and every
+# clock gate passes the clock, so the chains form whole shift registers
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The tester drives and samples every port at 100 MHz with 4 ns outside
+set timed_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4000 $timed_inputs
+set_input_delay {*}$outside -min 0 $timed_inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

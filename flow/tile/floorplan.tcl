@@ -1,0 +1,90 @@
+# Tile floorplan
+
+source flow/tile/session.tcl
+
+# Read the synthesized netlist
+read_verilog $build_dir/synth/$design.v
+link_design $design
+load_constraints
+
+# Measure the cell area of the netlist and what the scan swap will add
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
+proc master_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[regexp {^(DFFHQNx\d)_(ASAP7_75t_\w+)$} [$master getName] -> plain flavour]} {
+    set twin [$db findMaster "[dict get $scan_twins $plain]_$flavour"]
+    set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
+  }
+}
+puts [format "Synthesized cell area %.1f um2, scan flops add %.1f um2" $cell_area $scan_growth]
+
+# Find the row site
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+# Size the core 1.5 wide by 1 high with the scan netlist at 51%. The
+# clock tree, port buffers and repair add about a tenth to the area,
+# which brings the routed tile to 57%.
+set core_area [expr {($cell_area + $scan_growth) / 0.51}]
+set rows [expr {2 * round(sqrt($core_area / 1.5) / $row_height / 2)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {2 * round($core_area / $core_height / $site_width / 2)}]
+set core_width [expr {$sites * $site_width}]
+puts [format "Core at %.1f%% of the synthesized area" [expr {100 * $cell_area / $core_width / $core_height}]]
+
+# Keep four rows between core and die edge for the pins and row ends
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Core %.3f x %.3f um, %d rows, die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# Lay the platform's routing tracks
+source $platform_dir/openRoad/make_tracks.tcl
+set_layers
+
+# Place taps and row ends
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Put every pin on the north edge, where the top's column bus arrives.
+# Row 0 sits in the west half and row 1 in the east half, so each
+# pixel's activation bits enter above their own row.
+set half [expr {$die_width / 2}]
+set port_names [lmap port [$block getBTerms] {$port getName}]
+set pixel_bits [expr {[llength [lsearch -all -regexp $port_names {^act_data\[}]] / 2}]
+set west_pins {}
+set east_pins {}
+set other_pins {}
+foreach name $port_names {
+  if {![regexp {^act_data\[(\d+)\]$} $name -> bit]} {
+    lappend other_pins $name
+  } elseif {$bit < $pixel_bits} {
+    lappend west_pins $name
+  } else {
+    lappend east_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $west_pins -region [format "top:0-%.3f" $half]
+set_io_pin_constraint -pin_names $east_pins -region [format "top:%.3f-%.3f" $half $die_width]
+set_io_pin_constraint -pin_names $other_pins -region top:*
+
+# Use the vertical layers M3 and M5. place_pins also wants a horizontal
+# layer, which no pin takes on the north edge.
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2
+
+save_stage floorplan
+report_stage floorplan
