@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-LANES = 8
+LANES = 10
 TILES = 16
 CHANNELS = 16
 POSITIONS = 32
