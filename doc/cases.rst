@@ -41,20 +41,34 @@ Line   Setting             Use
 5      reset cycles        cycles for which ``rst_n`` is held low at that point
 6      first measured      first weight packet of the measured block
 7      last measured       last weight packet of the measured block
-8      figure              0 none, 1 ``peak_window_rate_pct``, 2 ``dense_step_cycles``
+8      figure              0 none, 1 ``peak_window_rate_pct``, 2 ``dense_step_cycles``,
+                           3 ``metadata_packet_cycles``
 9      held packet         packet that is not presented before the two counts below
 10     held beats          activation beats that must have been accepted first
 11     held results        result beats that must have been received first
 12     cycle limit         cycles after which the run fails as hung
+13     result pace         ``r_ready`` is high in at most one cycle of this many (0 or 1
+                           for every cycle)
+14     measured after      result beats that must have been received before the first
+                           measured packet is presented
 =====  ==================  ============================================================
 
 A case without a held packet has 0 in lines 9 to 11. The measured block spans
 the handshakes of packets ``first`` to ``last``. Over it, ``cycles`` is the
-cycle of the last handshake minus the cycle of the first, plus one, and
-``windows`` is ``last - first + 1``. The figures are:
+cycle of the last handshake minus the cycle of the first, plus one.
+``windows`` is the number of weight packets in the block and ``metadata`` the
+number of metadata packets. The figures are:
 
 * ``peak_window_rate_pct`` = 100 * ``windows`` / ``cycles``, which must be 100;
-* ``dense_step_cycles`` = 16 * ``cycles`` / ``windows``, which must be at most 32.
+* ``dense_step_cycles`` = 16 * ``cycles`` / ``windows``, which must be at most 32;
+* ``metadata_packet_cycles`` = (``cycles`` - ``windows``) / ``metadata``, which
+  must be 1, because a metadata packet costs one stream cycle. The block may hold
+  nothing but windows and metadata packets, four or more packets apart.
+
+The first measured packet is presented 16 cycles or more after the packet
+before it and after the result in line 14 has been received. The engine has
+then taken every packet ahead of it, so the handshakes at the weight port
+follow the issue of the windows.
 
 Cases
 -----
@@ -64,9 +78,10 @@ Case             Content
 ===============  ===============================================================================
 ``workload``     two layers with ``STEPS`` of 4 and 2, four blocks each, 2:4 weights (some
                  groups repeat an index), 40 to 60% of activations marked zero, a few unmarked
-                 zeros and a few marked non-zero values, about 40% of rows with a second pass
+                 zeros and a few marked non-zero values, about 13% of rows with a second pass
 ``peak``         metadata, configuration and layer switch, then one block at ``STEPS`` = 16 in
-                 which no row has more than 8 survivors (most have exactly 8)
+                 which no row has more than ``LANES`` survivors and about three quarters of
+                 the rows have ``LANES`` - 1 or ``LANES``
 ``dense``        no activation marked zero, so every row takes two passes in every step,
                  including the first step of each block, with two blocks at ``STEPS`` = 8
 ``stalls``       traffic like ``workload`` from another seed, with random stalls on all streams
@@ -74,10 +89,12 @@ Case             Content
 ``reset_post``   its own metadata, configuration and layer switch, then a dense, a sparse and a
                  dense block
 ``layer``        two blocks of a first chunk with the next chunk loaded during the first drain,
-                 a one-block chunk during which a 16-step chunk loads, a last metadata packet
-                 followed at once by a switch while the engine is idle, and two switches with a
-                 metadata packet between them that rewrites four words of the chunk which then
-                 becomes current again
+                 a one-block chunk of 4 steps during which a 16-step chunk loads, a last
+                 metadata packet followed at once by a switch while the engine is idle, two
+                 switches with a metadata packet between them that rewrites four words of the
+                 chunk which then becomes current again, and two switches right behind the last
+                 window of a block that change every scale and the shift, all with results taken
+                 at one beat every three cycles
 ``requant``      five layers of one block: shifts 1 and 2 over every accumulator from -128 to 127
                  at scale 1, shift 0 with saturation at both ends and scale 0, shift 47 (written
                  as 63), and shift 16 over 16 steps with the extreme accumulators
@@ -116,6 +133,31 @@ measured with activations waiting. In ``layer`` the last metadata packet of the
 received. The engine is then idle, and the layer switch right behind that
 packet must wait for its four writes, because the last four windows of the next
 block read the words it carries.
+
+One-block chunk
+---------------
+
+The measured block of ``layer`` is the one-block chunk. A metadata packet of
+the next chunk follows every third window, so each packet comes four stream
+cycles after the one before it and never waits for its writes. No row has more
+than ``LANES`` survivors, so each window takes one cycle. The 64 windows and 21
+metadata packets must take 85 cycles at the weight port, which the run prints
+as ``metadata_packet_cycles``.
+
+Switch behind a drain
+---------------------
+
+In the two blocks before the last one of ``layer`` the metadata and configuration of the next
+layer arrive after the first window, and the layer switch follows the last
+window at once. The switch then waits at the head of the weight stream while
+the block drains. The configuration changes every ``SCALE`` and the shift, so
+that the gain is about three times or a third of the one before, and the
+generator checks that the last result beat of each drain differs in every
+channel when it is requantized with the new scales, the new shift or both. The
+paced result stream fills the result FIFO, so the drain requests come one
+every three cycles and the last group of sums enters the requantize lanes
+alone. A switch that fires before those sums have left the lanes changes the
+last beat of the drain.
 
 Reference model
 ---------------

@@ -166,7 +166,7 @@ class Engine:
         self.stats = {
             "packets": 0, "windows": 0, "blocks": 0, "switches": 0,
             "metadata": 0, "config": 0, "rows": 0, "second_passes": 0,
-            "slow_windows": 0, "cycle_estimate": 0,
+            "slow_windows": 0, "cycle_estimate": 0, "survivors": [0] * (WEIGHTS + 1),
         }
 
     def run(self, packets, beats):
@@ -249,6 +249,7 @@ class Engine:
             if not passes:
                 passes = [[]]
             most_passes = max(most_passes, len(passes))
+            self.stats["survivors"][len(survivors)] += 1
             self.stats["rows"] += 1
             self.stats["second_passes"] += len(passes) > 1
 
@@ -338,8 +339,9 @@ def main():
             print(f"FAIL {error}")
             failed += 1
             continue
+        most = max(count for count, rows in enumerate(stats["survivors"]) if rows)
         print(f"PASS {Path(stem).name}: {stats['windows']} windows, {stats['blocks']} blocks, "
-              f"{stats['switches']} switches")
+              f"{stats['switches']} switches, at most {most} survivors in a row")
     print(f"{len(stems) - failed} passed, {failed} failed")
     return 1 if failed else 0
 

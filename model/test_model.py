@@ -95,6 +95,14 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(engine.accumulators[1][0], 2 * (1 + 0 + 4 + 5 + 6 + 7 + 8))
         self.assertEqual(engine.stats["second_passes"], 2 * CHANNELS)
 
+    def test_survivor_counts(self):
+        engine, results = self.run_engine(steps=1, blocks=1)
+        survivors = engine.stats["survivors"]
+        self.assertEqual(survivors[WEIGHTS], CHANNELS)
+        self.assertEqual(survivors[WEIGHTS - 2], CHANNELS)
+        self.assertEqual(survivors[0], (2 * TILES - 2) * CHANNELS)
+        self.assertEqual(sum(survivors), engine.stats["rows"])
+
     def test_steps_accumulate(self):
         engine, results = self.run_engine(steps=3, blocks=1)
         self.assertEqual(engine.accumulators[0][0], 3 * 72)

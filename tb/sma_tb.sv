@@ -31,9 +31,12 @@ module sma_tb;
   localparam int HELD_BEATS = 10;
   localparam int HELD_RESULTS = 11;
   localparam int CYCLE_LIMIT = 12;
+  localparam int RESULT_PACE = 13;
+  localparam int MEASURED_AFTER = 14;
 
   localparam int FIGURE_PEAK = 1;
   localparam int FIGURE_DENSE = 2;
+  localparam int FIGURE_METADATA = 3;
 
   // Ports
   logic clk;
@@ -111,6 +114,7 @@ module sma_tb;
   // Measured block
   int first_cycle;
   int last_cycle;
+  int results_out_cycle;
 
   int errors;
 
@@ -194,6 +198,7 @@ module sma_tb;
     r_fire = 1'b0;
     first_cycle = -1;
     last_cycle = -1;
+    results_out_cycle = cycle;
     phase_start = cycle;
     last_transfer_cycle = cycle;
     last_packet_cycle = cycle;
@@ -204,12 +209,18 @@ module sma_tb;
   // Print the measured block's figure
   task automatic report_figure();
     int windows;
+    int metadata;
     int cycles;
     real value;
-    windows = settings[LAST_MEASURED] - settings[FIRST_MEASURED] + 1;
+    windows = 0;
+    metadata = 0;
+    for (int index = settings[FIRST_MEASURED]; index <= settings[LAST_MEASURED]; index++) begin
+      windows += (packet_file[index][129:128] == 2'd0);
+      metadata += (packet_file[index][129:128] == 2'd1);
+    end
     cycles = last_cycle - first_cycle + 1;
-    $display("cycle %0d: measured block, %0d windows in %0d cycles (edges %0d to %0d)",
-             cycle, windows, cycles, first_cycle, last_cycle);
+    $display("cycle %0d: measured block, %0d windows and %0d metadata packets in %0d cycles (edges %0d to %0d)",
+             cycle, windows, metadata, cycles, first_cycle, last_cycle);
     if (settings[FIGURE_KIND] == FIGURE_PEAK) begin
       value = 100.0 * windows / cycles;
       $display("FIGURE peak_window_rate_pct %0.2f", value);
@@ -224,6 +235,20 @@ module sma_tb;
         report_error($sformatf("dense step takes %0.2f cycles, above 32", value));
       end
     end
+
+    // Charge the cycles beyond one a window to the metadata packets, which should cost one each
+    if (settings[FIGURE_KIND] == FIGURE_METADATA) begin
+      if (metadata == 0 || windows + metadata != settings[LAST_MEASURED] - settings[FIRST_MEASURED] + 1) begin
+        report_error("measured block needs windows, metadata packets and nothing else");
+      end else begin
+        value = 1.0 * (cycles - windows) / metadata;
+        $display("FIGURE metadata_packet_cycles %0.2f", value);
+        if (cycles != windows + metadata) begin
+          report_error($sformatf("%0d metadata packets cost %0d stream cycles, expected one each",
+                                 metadata, cycles - windows));
+        end
+      end
+    end
   endtask
 
   // Hold a packet until its beats and results are through
@@ -233,10 +258,12 @@ module sma_tb;
       return 1'b1;
     end
 
-    // Present the measured block's first packet a few cycles after the packet before it. A layer
+    // Present the measured block's first packet once the results before it are out, so that the
+    // engine has taken every packet ahead of it, and a few cycles after the packet before it. A layer
     // switch just ahead restarts the metadata prefetch, which would otherwise stall the weight port.
     return settings[FIGURE_KIND] != 0 && index == settings[FIRST_MEASURED] && index > 0
-        && cycle - last_packet_cycle < MEASURE_GAP;
+        && (result_index < settings[MEASURED_AFTER] || cycle - results_out_cycle < MEASURE_GAP
+            || cycle - last_packet_cycle < MEASURE_GAP);
   endfunction
 
   // Check that every packet, beat and result is through
@@ -276,6 +303,9 @@ module sma_tb;
       result_index++;
       total_results++;
       last_transfer_cycle = cycle;
+      if (result_index == settings[MEASURED_AFTER]) begin
+        results_out_cycle = cycle;
+      end
     end
 
     // Check the ports after a reset edge
@@ -329,8 +359,11 @@ module sma_tb;
       a_data = beat_file[beat_index];
     end
 
-    // Drive the result stream
+    // Drive the result stream, taking at most one result every few cycles when paced
     r_ready = !stall(settings[STALL_PERCENT]);
+    if (settings[RESULT_PACE] > 1 && cycle % settings[RESULT_PACE] != 0) begin
+      r_ready = 1'b0;
+    end
 
     // Apply a reset while a weight transfer is offered
     if (reset_armed && packet_index == settings[RESET_AFTER] && w_valid && w_ready === 1'b1) begin
