@@ -28,12 +28,14 @@ COLUMNS    4      tile columns, each with a broadcast register
 CHANNELS   16     output channels per step and accumulators per pixel
 POSITIONS  32     dense positions covered by one window
 WEIGHTS    16     stored weights per window
-LANES      8      dot-product lanes per pixel row
+LANES      10     dot-product lanes per pixel row
 ========== ====== ===================================================
 
 LANES moves the tile size more than any other choice. It is set after trial
 synthesis to the value from 8 to 10 that brings the tile nearest 26,000 cells,
-and the RTL must work for any value in that range. Values of 6 and 7 are
+and the RTL must work for any value in that range. Trial synthesis gave
+17,015 cells at 8 lanes, 17,865 at 9 and 18,310 at 10, all below the
+estimate, so the design uses 10 lanes. Values of 6 and 7 are
 excluded, because a dense row would then need three passes and a step would
 take 48 cycles.
 
@@ -621,14 +623,24 @@ reset       reset of several cycles in mid-traffic                      ports at
                                                                         transfer in first ready cycle
 reset1      one-cycle reset under full traffic, then dense windows      credits, results, transfer in
                                                                         first ready cycle
-layer       back-to-back switches, metadata loaded during drains,       results, cycle count
-            a one-block chunk, a metadata packet just before a switch
+layer       back-to-back switches, metadata loaded during drains,       results, ``metadata_packet_cycles``
+            a one-block chunk, a metadata packet just before a switch,  = 1
+            a switch right behind a block's last window
 requant     ties at shift 1 for both signs, shifts 0 and 47, the        results
             extreme reachable accumulators, saturation at both ends
 =========== =========================================================== ==============================
 
-``peak_window_rate_pct`` is 100 times the windows issued over the cycles from
-the first to the last issue between drains. ``dense_step_cycles`` is the
-number of cycles of one step in which no activation is marked zero. Each run
+The figures are measured at the weight port, where the testbench sees them.
+``peak_window_rate_pct`` is 100 times the block's windows over the cycles
+from the first to the last weight transfer of the block. The port's skid
+buffer keeps the transfers in step with the issues once the first window
+of the block has issued, so the figure equals the issue rate between
+drains. For that reason the testbench offers the block's first weight
+packet only after the prefetch has restarted and the activations of the
+first three steps are in. ``dense_step_cycles`` is the number of cycles of
+one step in which no activation is marked zero. ``metadata_packet_cycles``
+is the stream cycles that each metadata packet of the next chunk costs
+inside a one-block chunk, when the packets come at least four cycles
+apart. Each run
 also compares all results with the model. The measured figures are in the
 README's results table.
