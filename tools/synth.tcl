@@ -30,11 +30,13 @@ set_clock_gating -cells $clock_gate_cell
 read_rtl -top sma_tile {*}$sources
 read_sdc -read_dir /opt/signoff constraints/sma_tile.func.sdc
 
-# Build and report
-synthesize
+# Build and report, keeping the inner stages and the hints that guide
+# the equivalence checker
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 -format end > $out_dir/paths.rpt
 report_checks -path_count 3 >> $out_dir/paths.rpt
 write_register_record $out_dir/registers.tsv
 write_netlist $out_dir/sma_tile.v
+write_hints $out_dir/hints

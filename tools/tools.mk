@@ -10,5 +10,31 @@ LAYOUT_VERSION = $(shell laypnr --version 2>&1)
 # Synthesis of the tile: $(call synthesize_tile,OUT_DIR,SOURCES,LOG)
 synthesize_tile = gatesyn tools/synth.tcl $(1) $(FLOW_THREADS) $(2) 2>&1 | tee $(3)
 
+# Options of the layout tool's own tree builder, which the clock tree
+# stage adds to its command: a bound on skew, which the builder would
+# otherwise spend on timing, of 25 ps, so that the tile's 40 ps share
+# keeps room for routing
+export CLOCK_TREE_OPTIONS := -max_skew 25
+
 # Layout script of flow/: $(call lay_out,SCRIPT,LOG)
 lay_out = laypnr -threads $(FLOW_THREADS) -no_splash -exit -log $(2) $(1)
+
+# Equivalence of a tile netlist with the RTL, guided by the hints of its
+# synthesis: $(call prove_equivalence,WORK_DIR,TOP,NETLIST,HINTS_DIR,SOURCES,LIBRARIES,SCAN)
+# With SCAN = scan the netlist has stitched chains: scan_out is taken off
+# the reference and a copy of the netlist, and scan_en is held at 0. The
+# checker refuses paths through links and inputs in its own folder, so it
+# runs in the real work folder with its inputs in in/ below it.
+strip_scan_out = sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/'
+define prove_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp -r $(4) $(1)/in/hints
+	gatesyn ref --top $(2) $(if $(7),--remove-port scan_out) -o $(1)/in/ref.v $(5) > $(1)/ref.log 2>&1
+	$(if $(7),$(strip_scan_out),cat) $(3) > $(1)/in/net.v
+	sed -e 's|@TOP@|$(2)|' -e "s|@LIBRARIES@|$(foreach library,$(6),'$(library)',)|" -e 's|,]|]|' \
+	  -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equiv_job.yaml > $(1)/job.yaml
+	$(if $(7),echo 'constants: {scan_en: 0}' >> $(1)/job.yaml)
+	cd $$(realpath $(1)) && /usr/bin/time -f '%e s wall, %M kB' eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+endef
