@@ -5,3 +5,15 @@ tile-place-2,2026-12-20,uncommitted,sma_tile,placement,-0.6,-0.6,,,,18588,3525,l
 tile-place-3,2026-12-20,uncommitted,sma_tile,placement,-11.9,-11.9,,0,,18547,3546,tile RTL after a change to the selectors (17015 cells from synthesis); worst end in the adder tree; a trial global route on M2 to M5 left no overflow
 tile-synth-2,2026-12-20,d1c2630,sma_tile,synthesis,,,,,,18310,3181.9,LANES 10 chosen as nearest the planned 26000 cells (17015 at 8; 17865 at 9)
 tile-place-4,2026-12-20,d1c2630,sma_tile,placement,9.3,0.0,,,,,3763,LANES 10; 54% utilization; worst end in the multipliers (E8)
+top-synth-1,2026-12-20,uncommitted,sma_top,synthesis,,,,,,22179,3579.7,first synthesis of the top RTL with the placed tile (LANES 10) as a timing view; 22161 standard cells and 18 macros; slack -376 ps with ideal wires before layout repair
+top-place-1,2026-12-20,uncommitted,sma_top,placement,-297.1,-19473.9,-5.2,0,,64756,9379,channels 5.5 by 5.4 um around the LANES 8 tile; no setup repair; worst ends in a_ready and the credit counters behind win_credit
+top-place-2,2026-12-20,uncommitted,sma_top,placement,20.3,0.0,-5.3,0,,59562,8114,setup repair added after repair_design; LANES 10 tile; channels 5.7 by 5.4 um; 3% of the die over routing capacity at global route
+top-place-3,2026-12-20,uncommitted,sma_top,placement,28.7,0.0,-5.3,0,,56600,7408,column channels widened to 8.3 um; die 461.8 by 386.6 um; 17.7% of the rows filled; global-route timing +25.8 ps; see top-place-3.rst
+top-synth-2,2026-12-20,uncommitted,sma_top,synthesis,,,,,,22296,3589.7,top RTL resynthesized against the routed tile's SS view; 22278 standard cells and 18 macros
+top-place-4,2026-12-20,uncommitted,sma_top,placement,36.6,0.0,6.0,0,,58796,8207,routed tile's views; setup from scan_en left out in the flow; 19.7% of the rows filled; global-route timing +14.9 ps; see top-place-4.rst
+tile-scan-1,2026-12-20,uncommitted,sma_tile,placement,-11.8,-74.9,,,,20146,3766,eight chains of 677 and 676 flops stitched by location after global placement; scan pins in eighths of the north edge; chain wire 6890 um; see tile-scan-1.rst
+tile-cts-1,2026-12-20,uncommitted,sma_tile,clock tree,-33.2,-411.3,-40.9,,,,,tree at the libraries' clock slew aim of 33 ps: 1011 clock buffers; timed at placement before any repair; see tile-cts-2.rst
+tile-cts-2,2026-12-20,uncommitted,sma_tile,clock tree,5.2,0.0,6.0,,,,3910,clock slew aim of 55 ps: 356 clock buffers; skew 13.1 ps at SS; hold repair with the delay cells: 858 hold buffers; see tile-cts-2.rst
+tile-final-1,2026-12-20,uncommitted,sma_tile,sign-off,15.0,0.0,8.2,0,0,21759,3928,tree at a clock slew aim of 55 ps; routed and filled and streamed; sign-off setup at SS and hold at FF; skew 16.1 ps; of the checks only bench and coverage and mutants and gatesim and record failed; see tile-final-2.rst
+tile-equiv-1,2026-12-20,uncommitted,sma_tile,equivalence,,,,,,21954,4030,synthesized and final netlists equivalent to the RTL in 14.6 s each; final with scan_en held at 0 and scan_out removed; see tile-equiv-1.rst
+tile-final-2,2026-12-20,uncommitted,sma_tile,sign-off,26.5,0.0,9.1,0,0,21954,4030,clock slew limit of 55 ps as a clock path transition: 649 clock buffers; skew 12.8 ps; latest arrival 243 ps at SS; 57.5% utilization; 25 checks passed; gatesim failed on the top's result FIFO assertion at power-up; see tile-final-2.rst

@@ -70,7 +70,9 @@ set west_pins {}
 set east_pins {}
 set other_pins {}
 foreach name $port_names {
-  if {![regexp {^act_data\[(\d+)\]$} $name -> bit]} {
+  if {[regexp {^scan_(in|out)\[} $name]} {
+    continue
+  } elseif {![regexp {^act_data\[(\d+)\]$} $name -> bit]} {
     lappend other_pins $name
   } elseif {$bit < $pixel_bits} {
     lappend west_pins $name
@@ -81,6 +83,17 @@ foreach name $port_names {
 set_io_pin_constraint -pin_names $west_pins -region [format "top:0-%.3f" $half]
 set_io_pin_constraint -pin_names $east_pins -region [format "top:%.3f-%.3f" $half $die_width]
 set_io_pin_constraint -pin_names $other_pins -region top:*
+
+# Give scan chain k the k-th eighth of the north edge, west to east, for
+# both its ends. The stitch after placement runs each chain down the
+# k-th column of flops and back up, so that it starts and ends there.
+set chains [llength [lsearch -all -glob $port_names {scan_in\[*}]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set left [expr {$die_width * $chain / $chains}]
+  set right [expr {$die_width * ($chain + 1) / $chains}]
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+    -region [format "top:%.3f-%.3f" $left $right]
+}
 
 # Use the vertical layers M3 and M5. place_pins also wants a horizontal
 # layer, which no pin takes on the north edge.

@@ -5,12 +5,15 @@ open_stage pdn
 
 # Place timing-driven around the fixed pins
 global_placement -timing_driven -density 0.62
+
+# Stitch the scan chains by where their flops were placed
+source flow/tile/scan_stitch.tcl
 estimate_parasitics -placement
 
-# Buffer every port, then repair slew, load and fanout at SS. scan_en is
-# held by case analysis, so its net is buffered only on request.
+# Buffer every port, then repair slew, load and fanout at SS. This also
+# builds the buffer tree of scan_en to every flop and clock gate.
 buffer_ports
-repair_design -case_ports
+repair_design
 estimate_parasitics -placement
 
 # Legalize
@@ -19,4 +22,5 @@ check_placement -verbose
 estimate_parasitics -placement
 
 save_stage placed
+write_verilog $build_dir/scan.v
 report_stage placed
