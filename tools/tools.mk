@@ -38,3 +38,11 @@ define prove_equivalence
 	cd $$(realpath $(1)) && /usr/bin/time -f '%e s wall, %M kB' eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
+
+# Check that the four tools answer before a run depends on them
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
