@@ -67,7 +67,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sma_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "sma_tile"
   ],
   "platform": "asap7",
   "flow": {

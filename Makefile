@@ -1,0 +1,61 @@
+# Bobbin-SMA build and checks
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+.PHONY: help check model cases bench
+help:
+	@echo "make check        checks that CI runs on every landing"
+	@echo "make model        reference model self-test and case check"
+	@echo "make cases        regenerate tests/cases from the model"
+	@echo "make bench        build the testbench and run every test"
+	@echo "make tile         tile from synthesis to the placed database"
+	@echo "make top-place    top from synthesis to the placed database"
+
+# Reference model and cases
+model:
+	python3 model/test_model.py
+	python3 model/sma_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# Testbench in the open simulator
+bench:
+	bash tb/run_bench.sh
+
+include tools/tools.mk
+include flow/tile.mk
+include flow/top.mk
+
+.PHONY: cases-unchanged tile-equivalence tile-floorplan-check top-floorplan-check floorplan-check-fault
+
+# The committed cases are what the generator writes
+cases-unchanged: cases
+	git diff --exit-code --stat -- tests/cases
+
+# Equivalence of the tile's synthesized netlist with its RTL
+tile-equivalence: tile-equiv
+
+# Floorplan and scan targets of the placed levels
+floorplan_check = LEVEL=$(1) DEF=$(2) TILE_LEF=build/sma_tile/views/sma_tile.lef \
+  openroad -no_splash -exit checks/floorplan.tcl
+
+tile-floorplan-check: $(TILE_BUILD)/placed.odb
+	$(call floorplan_check,sma_tile,$(TILE_BUILD)/placed.def)
+
+top-floorplan-check:
+	$(call floorplan_check,sma_top,build/sma_top/placed.def)
+
+# Move one tile pin off its layer in a copy: the check must fail on it
+floorplan-check-fault: $(TILE_BUILD)/placed.odb
+	mkdir -p build/faults
+	awk '/^ *- win_valid /{pin=1} pin && /LAYER M[35] /{sub(/LAYER M[35] /, "LAYER M4 "); pin=0} {print}' \
+	  $(TILE_BUILD)/placed.def > build/faults/pin_layer.def
+	if $(call floorplan_check,sma_tile,build/faults/pin_layer.def) > build/faults/pin_layer.log 2>&1; then \
+	  echo "the floorplan check passed a pin on M4"; exit 1; fi
+	grep -q 'FAIL  tile pins.*win_valid' build/faults/pin_layer.log
+	echo "the floorplan check fails on a pin on M4, as it must"
+
+check:
+	bash checks/ci.sh
