@@ -60,7 +60,8 @@
       "+test=reset",
       "+test=reset1",
       "+test=layer",
-      "+test=requant"
+      "+test=requant",
+      "+test=requant +verilator+rand+reset+1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -123,6 +123,17 @@ The same pair of files also serves a reset of exactly one cycle at the same
 point, because the dense windows of ``reset_post`` fill every tile queue and so
 show a credit counter that is one too high.
 
+Power-up state
+--------------
+
+The ``requant`` case runs a second time from a power-up state in which every
+register and memory bit is 1 (the simulator option ``+verilator+rand+reset+1``).
+The results must not change, so a register that the reset leaves undefined and
+the engine reads before writing it shows as an error. The testbench keeps every
+assertion off until the ports become ready after the power-up reset, because the
+checks inside the engine would otherwise judge registers that no reset has
+cleared.
+
 Held packet
 -----------
 

@@ -26,6 +26,8 @@ runs=(
   "+test=reset1"
   "+test=layer"
   "+test=requant"
+  # Start every register and memory bit at 1
+  "+test=requant +verilator+rand+reset+1"
 )
 
 # Run each test and judge its last line. The simulator's closing report lines start with a
@@ -33,7 +35,7 @@ runs=(
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed -e 's/+//g' -e 's/ /,/g')
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
   log="$build/$name.log"
   start=$(date +%s%N)
   "$build/obj/sma_tb" $run +period_ns=0.889 > "$log" 2>&1
@@ -47,7 +49,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
     verdict=FAIL
   fi
-  printf '%-22s %s %4d.%d s  %s\n' "$name" "$verdict" $((tenths / 10)) $((tenths % 10)) "$figures"
+  printf '%-38s %s %4d.%d s  %s\n' "$name" "$verdict" $((tenths / 10)) $((tenths % 10)) "$figures"
   if [ $verdict = FAIL ]; then
     grep -m 4 -E 'ERROR|Error|hung' "$log" | sed 's/^/    /'
   fi

@@ -110,6 +110,7 @@ module sma_tb;
   bit reset_seen;
   int last_low_edge;
   int reset_edge;
+  bit assertions_on;
 
   // Measured block
   int first_cycle;
@@ -332,6 +333,11 @@ module sma_tb;
         end
         $display("cycle %0d: ports ready after edge %0d (m+3, reset released at edge m = %0d)",
                  cycle, cycle, last_low_edge + 1);
+        if (!assertions_on) begin
+          assertions_on = 1'b1;
+          $asserton;
+          $display("cycle %0d: assertions on", cycle);
+        end
       end else if ($isunknown({w_ready, a_ready, r_valid})) begin
         report_error($sformatf("unknown w_ready %b a_ready %b r_valid %b", w_ready, a_ready, r_valid));
       end
@@ -454,6 +460,11 @@ module sma_tb;
     r_ready = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // Keep the assertions off until the power-up reset has acted. A run may start every register
+    // at 1, and the checks inside the engine would then judge state that no reset has cleared.
+    assertions_on = 1'b0;
+    $assertoff;
 
     // Select the run
     if (!$value$plusargs("cases=%s", case_dir)) begin
