@@ -628,6 +628,7 @@ layer       back-to-back switches, metadata loaded during drains,       results,
             a switch right behind a block's last window
 requant     ties at shift 1 for both signs, shifts 0 and 47, the        results
             extreme reachable accumulators, saturation at both ends
+requant     the same, from a power-up state with every register at one  results
 =========== =========================================================== ==============================
 
 The figures are measured at the weight port, where the testbench sees them.
