@@ -357,8 +357,8 @@ module sma_top
   assign tile_scan_in = '0;
   assign scan_out = '0;
 
-  // Window latency: a weight packet that enters an empty port at edge t and issues at once is
-  // loaded into the column registers at edge t+2, which leaves the tile twelve of the fourteen cycles
+  // Window latency: a weight packet that enters an empty port at edge t (E1) and issues at once is
+  // loaded into the column registers at edge t+2 (E3). The 14-cycle limit leaves the tile until edge t+13.
   property pin_to_column(int c);
     @(posedge clk) disable iff (!reset_n)
       $past(w_valid && w_ready && w_type == PACKET_WEIGHTS && port_empty, 3) && $past(issue, 2)

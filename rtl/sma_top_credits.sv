@@ -71,4 +71,10 @@ module sma_top_credits
       else $error("tile %0d returned a credit it never had", k);
   end
 
+  // Check the four-cycle loop on a window that finds every queue empty
+  assert property (@(posedge clk) disable iff (!reset_n)
+      $past(issue && credits_home && reset_n, 4) && $past(reset_n, 3) && $past(reset_n, 2) && $past(reset_n, 1)
+      |-> &win_credit)
+    else $error("credit loop longer than four cycles");
+
 endmodule

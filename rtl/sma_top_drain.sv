@@ -30,7 +30,6 @@ module sma_top_drain
   logic [TILE_EDGES:0][1:0]            flight_column;
   logic [TILE_EDGES:0][1:0]            flight_group;
   logic [COLUMNS-1:0][4*ACC_BITS-1:0]  column_sums;
-  logic [1:0]                          sums_column;
 
   // Walk pixels 0 to 31, channel groups 0 to 3 within a pixel
   assign request = draining & result_room;
@@ -81,12 +80,17 @@ module sma_top_drain
     flight_group <= {flight_group[TILE_EDGES-1:0], group};
   end
 
-  // Register the OR of each column's four tiles; only the asked tile drives non-zero
-  always_ff @(posedge clk) begin
+  // OR each column's four tiles, where only the asked tile drives non-zero, and register the asked column
+  always_comb begin
     for (int c = 0; c < COLUMNS; c++) begin
-      if (flight_valid[TILE_EDGES] && flight_column[TILE_EDGES] == 2'(c)) begin
-        column_sums[c] <= res_data[c] | res_data[c + COLUMNS] | res_data[c + 2 * COLUMNS] | res_data[c + 3 * COLUMNS];
-      end
+      column_sums[c] = res_data[c] | res_data[c + COLUMNS] | res_data[c + 2 * COLUMNS] | res_data[c + 3 * COLUMNS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight_valid[TILE_EDGES]) begin
+      sums <= column_sums[flight_column[TILE_EDGES]];
+      sums_group <= flight_group[TILE_EDGES];
     end
   end
 
@@ -97,16 +101,6 @@ module sma_top_drain
       sums_valid <= flight_valid[TILE_EDGES];
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (flight_valid[TILE_EDGES]) begin
-      sums_column <= flight_column[TILE_EDGES];
-      sums_group <= flight_group[TILE_EDGES];
-    end
-  end
-
-  // Select the answering column
-  assign sums = column_sums[sums_column];
 
   assign drain_busy = (|flight_valid) | sums_valid;
 

@@ -18,6 +18,7 @@ module sma_top_requant_lane
 
   logic signed [PART_BITS-1:0]    part_low;
   logic signed [PART_BITS-1:0]    part_high;
+  logic                           negative;
   logic signed [PRODUCT_BITS-1:0] bias;
   logic [PRODUCT_BITS-1:0]        half;
   logic signed [SUM_BITS-1:0]     sum;
@@ -38,11 +39,17 @@ module sma_top_requant_lane
     if (load_product) begin
       part_low <= $signed(accumulator) * $signed({1'b0, scale[7:0]});
       part_high <= $signed(accumulator) * $signed({1'b0, scale[15:8]});
-      if (accumulator[ACC_BITS-1] && shift != 6'd0) begin
-        bias <= $signed(half - PRODUCT_BITS'(1));
-      end else begin
-        bias <= $signed(half);
-      end
+      negative <= accumulator[ACC_BITS-1];
+    end
+  end
+
+  // The scale is never negative, so the accumulator's sign stands for the product's.
+  // A zero scale with a negative accumulator still rounds to zero.
+  always_comb begin
+    if (negative && shift != 6'd0) begin
+      bias = $signed(half - PRODUCT_BITS'(1));
+    end else begin
+      bias = $signed(half);
     end
   end
 

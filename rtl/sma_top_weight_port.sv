@@ -22,6 +22,7 @@ module sma_top_weight_port
   logic [WEIGHT_BITS-1:0] entry_data [2];
   logic                   write_slot;
   logic                   read_slot;
+  logic                   type_slot;
   logic [1:0]             count;
   logic [1:0]             count_next;
   logic                   push;
@@ -51,6 +52,7 @@ module sma_top_weight_port
     if (!reset_n) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
+      type_slot <= 1'b0;
       count <= 2'd0;
     end else begin
       count <= count_next;
@@ -59,6 +61,7 @@ module sma_top_weight_port
       end
       if (head_pop) begin
         read_slot <= ~read_slot;
+        type_slot <= ~type_slot;
       end
     end
   end
@@ -69,8 +72,9 @@ module sma_top_weight_port
     w_ready <= rst_n & ports_enable & (count_next != 2'd2);
   end
 
+  // Select the type with its own copy of the read slot, away from the fanout of the data select
   assign head_valid = count != 2'd0;
-  assign head_type = entry_type[read_slot];
+  assign head_type = entry_type[type_slot];
   assign head_data = entry_data[read_slot];
   assign port_empty = count == 2'd0;
 
