@@ -39,6 +39,7 @@ step tile-equivalence make -s tile-equivalence
 step tile-floorplan make -s tile-floorplan-check
 step floorplan-check-fails make -s floorplan-check-fault
 step early-tile signoff run signoff/sma_tile.toml --early build/sma_tile/placed.def --out build/signoff/ci-early-tile
+step tile-views make -s tile-views
 step top-synthesis make -s top-synth
 step early-top signoff run signoff/sma_top.toml --early build/sma_top/synth/sma_top.v --out build/signoff/ci-early-top
 
