@@ -32,7 +32,7 @@ step tools make -s tools-present
 step model make -s model
 step cases make -s cases-unchanged
 step lock signoff lock
-step function-top signoff run signoff/sma_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top
+step function-top signoff run signoff/sma_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
 step function-tile signoff run signoff/sma_tile.toml --only lock,design,bench --out build/signoff/ci-tile
 step tile-placed make -s tile-place
 step tile-equivalence make -s tile-equivalence
