@@ -59,3 +59,9 @@ floorplan-check-fault: $(TILE_BUILD)/placed.odb
 
 check:
 	bash checks/ci.sh
+
+# Small layout pictures for the README, drawn from the final DEFs
+.PHONY: pictures
+pictures: build/sma_tile/final.def build/sma_top/final.def
+	LEVEL=sma_tile QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/pictures.tcl
+	LEVEL=sma_top QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/pictures.tcl
