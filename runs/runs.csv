@@ -17,3 +17,11 @@ tile-cts-2,2026-12-20,uncommitted,sma_tile,clock tree,5.2,0.0,6.0,,,,3910,clock 
 tile-final-1,2026-12-20,uncommitted,sma_tile,sign-off,15.0,0.0,8.2,0,0,21759,3928,tree at a clock slew aim of 55 ps; routed and filled and streamed; sign-off setup at SS and hold at FF; skew 16.1 ps; of the checks only bench and coverage and mutants and gatesim and record failed; see tile-final-2.rst
 tile-equiv-1,2026-12-20,uncommitted,sma_tile,equivalence,,,,,,21954,4030,synthesized and final netlists equivalent to the RTL in 14.6 s each; final with scan_en held at 0 and scan_out removed; see tile-equiv-1.rst
 tile-final-2,2026-12-20,uncommitted,sma_tile,sign-off,26.5,0.0,9.1,0,0,21954,4030,clock slew limit of 55 ps as a clock path transition: 649 clock buffers; skew 12.8 ps; latest arrival 243 ps at SS; 57.5% utilization; 25 checks passed; gatesim failed on the top's result FIFO assertion at power-up; see tile-final-2.rst
+top-place-5,2026-12-20,uncommitted,sma_top,placement,56.0,0.0,,,,61761,9175,scan flops swapped (6550) and the top's 8 chains stitched by place (818 or 819 flops); tile chains joined to ports 8k+8 to 8k+15; ideal clock
+top-cts-1,2026-12-20,uncommitted,sma_top,clock tree,-5.5,-17.2,5.3,,,51231,7717,designed trunk and H-tree; tile pins 237.6 ps; 400 top flops at 540 to 736 ps behind delayed gated trees; see top-cts-1.rst
+top-cts-2,2026-12-20,uncommitted,sma_top,clock tree,45.4,0.0,5.1,,,50403,7682,gated trees built first and never delayed; top flops 442.5 to 474.5 ps against a tiles' mean of 457.6 ps; see top-cts-1.rst
+top-route-1,2026-12-20,uncommitted,sma_top,final,41.4,0.0,8.8,0,0,51975,8043,first routed top; sign-off setup +50.5 ps but hold at FF -7.8 ps on 64 ends into tiles; clock slew at TT 59.5 of 60 ps; see top-route-1.rst
+top-route-2,2026-12-20,uncommitted,sma_top,final,19.7,0.0,6.9,0,0,52509,7745,top RTL with 5977 flops; H centre one channel up; LVT delay buffers; branch moved again after global route; sign-off slack and electrical pass (setup +24.5 ps; hold +7.8 ps)
+top-route-3,2026-12-20,uncommitted,sma_top,signoff,26.4,0.0,8.2,0,0,53103,7666,gated trees chosen by slew; whole sign-off: setup +28.1 ps; hold +8.3 ps; clock slew 28.2 ps at TT; drc and lvs pass; fails ir (3.2%) and equiv and rtl (tile scan inputs); see top-signoff-1.rst
+top-route-4,2026-12-20,uncommitted,sma_top,final,21.2,0.0,6.8,0,0,53027,7884,M7 straps every 11.88 um; sign-off ir VDD passes and VSS 2.31% at the west SRAM; equiv and rtl pass with scan_in held low; one slew over its limit (371 of 320 ps) on a detoured net; see top-signoff-1.rst
+tile-signoff-1,2026-12-20,28ecfc0,sma_tile,sign-off,26.5,0.0,9.1,0,0,21954,4000,SIGNOFF PASS: every check of the sign-off command passed; see tile-signoff-1.rst

@@ -1,6 +1,7 @@
 name,figure,value
 sma_tile,bench_cycles,2110
 sma_tile,bench_dense_step_cycles,31.12
+sma_tile,bench_metadata_packet_cycles,1
 sma_tile,bench_peak_window_rate_pct,100
 sma_tile,cell_area_um2,3999.99
 sma_tile,core_area_um2,7014.09
