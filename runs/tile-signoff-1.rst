@@ -1,7 +1,7 @@
 Tile sign-off, first pass
 =========================
 
-The tile was signed off from its routed database at commit 28ecfc0 (the
+The tile was signed off from its routed database at commit 725c2f1 (the
 layout of run tile-final-2, the bench with the all-ones power-up run, and
 the top RTL that the bench instantiates). Every check of the sign-off
 command passed, in both modes at SS, TT and FF, and the figures were
