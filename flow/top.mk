@@ -1,4 +1,4 @@
-# Top flow from synthesis to the placed database
+# Top flow from synthesis to the streamed layout
 #
 # Stages rerun only when the content of their inputs changes: each has a
 # stamp that holds a hash of its inputs and is rewritten only when that
@@ -19,7 +19,8 @@ TOP_SESSION := flow/tile/platform.tcl flow/top/session.tcl
 TOP_VIEWS := build/sma_tile/views
 TOP_SESSION_VIEWS := $(TOP_VIEWS)/sma_tile.lef $(TOP_VIEWS)/sma_tile_SS.lib
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-picture top-always
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-congestion top-picture top-always
+.PHONY: top-cts top-route top-final top-gds
 top-always:
 
 # Write the stamp of a stage from its inputs and the tool version
@@ -43,27 +44,54 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_STAMPS)/synth
 
 # Layout stages, each from the database of the one before
 top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-scan: $(TOP_BUILD)/scan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
 
 $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SESSION_VIEWS) flow/top/floorplan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
-$(TOP_STAMPS)/pdn: $(TOP_BUILD)/floorplan.odb $(TOP_SESSION_VIEWS) flow/top/pdn.tcl $(TOP_SESSION) top-always
+$(TOP_STAMPS)/scan: $(TOP_BUILD)/floorplan.odb $(TOP_SESSION_VIEWS) flow/top/scan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
-$(TOP_STAMPS)/placed: $(TOP_BUILD)/pdn.odb $(TOP_SESSION_VIEWS) flow/top/place.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/pdn: $(TOP_BUILD)/scan.odb $(TOP_SESSION_VIEWS) flow/top/pdn.tcl $(TOP_SESSION) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+$(TOP_STAMPS)/placed: $(TOP_BUILD)/pdn.odb $(TOP_SESSION_VIEWS) flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+# Stages after placement read the fast corner too
+TOP_CORNER_VIEWS := $(TOP_SESSION_VIEWS) $(TOP_VIEWS)/sma_tile_FF.lib
+
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/placed.odb $(TOP_CORNER_VIEWS) flow/top/cts.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+$(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb $(TOP_CORNER_VIEWS) flow/top/route.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb $(TOP_CORNER_VIEWS) flow/top/final.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
 top_script_floorplan := flow/top/floorplan.tcl
+top_script_scan := flow/top/scan.tcl
 top_script_pdn := flow/top/pdn.tcl
 top_script_placed := flow/top/place.tcl
+top_script_cts := flow/top/cts.tcl
+top_script_route := flow/top/route.tcl
+top_script_final := flow/top/final.tcl
+TOP_STAGES := floorplan scan pdn placed cts route final
 
-$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/%.odb: $(TOP_STAMPS)/%
+$(TOP_STAGES:%=$(TOP_BUILD)/%.odb): $(TOP_BUILD)/%.odb: $(TOP_STAMPS)/%
 	@mkdir -p $(TOP_LOGS)
 	rm -f $@
 	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,$(top_script_$*),$(TOP_LOGS)/$*.log)
 	test -s $@
+
+# Files that a stage writes beside its database
+$(TOP_BUILD)/placed.def $(TOP_BUILD)/scan.v $(TOP_BUILD)/chains.txt: $(TOP_BUILD)/placed.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 # Congestion and timing of a global route of the placed top, as a report
 top-congestion: $(TOP_BUILD)/reports/route_estimate.rpt
@@ -77,16 +105,43 @@ $(TOP_BUILD)/reports/route_estimate.rpt: $(TOP_STAMPS)/route_estimate
 	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/route_estimate.tcl,$(TOP_LOGS)/route_estimate.log)
 	test -s $@
 
-# Picture of the placed top, drawn by OpenROAD from the DEF, because the
-# layout tool draws none and its database is not OpenROAD's
+# Pictures of the placed and the final top, drawn by OpenROAD from the
+# DEF, because the layout tool draws none and its database is not
+# OpenROAD's
 top-picture: $(TOP_BUILD)/placed.png
 
-$(TOP_STAMPS)/picture: $(TOP_BUILD)/placed.def $(TOP_VIEWS)/sma_tile.lef flow/top/picture.tcl flow/tile/platform.tcl top-always
+$(TOP_STAMPS)/picture_%: $(TOP_BUILD)/%.def $(TOP_VIEWS)/sma_tile.lef flow/top/picture.tcl flow/tile/platform.tcl top-always
 	$(call top_stamp,openroad)
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.odb
+.SECONDARY: $(TOP_STAMPS)/picture_placed $(TOP_STAMPS)/picture_final
 
-$(TOP_BUILD)/placed.png: $(TOP_STAMPS)/picture
-	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) TOP_PICTURE_STAGE=placed QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture.log 2>&1
+$(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png: $(TOP_BUILD)/%.png: $(TOP_STAMPS)/picture_%
+	rm -f $@
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) TOP_PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_$*.log 2>&1
+	test -s $@
+
+# GDS of the final top, streamed by KLayout with the platform's layer map.
+# Standard cells and tiles stay instances of their own layouts, and the
+# SRAM, whose kit has no layout, stays an empty cell as in the platform's
+# own merge.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeram7_256x32.lef $(abspath $(TOP_VIEWS)/sma_tile.lef)
+TOP_CELL_GDS := $(foreach flavour,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TOP_TILE_GDS := build/sma_tile/final.gds
+
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
+top-gds: $(TOP_BUILD)/final.gds
+
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_VIEWS)/sma_tile.lef flow/top/stream.py top-always
+	$(call top_stamp,$(shell klayout -v 2>&1))
+
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds
+	rm -f $@
+	klayout -zz -rd tech=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="$(TOP_TILE_GDS)" -rd empty="fakeram7_256x32" \
+	  -rd design=$(TOP) -rd source=$(TOP_BUILD)/final.def -rd target=$@ \
+	  -r flow/top/stream.py > $(TOP_LOGS)/stream.log 2>&1
 	test -s $@

@@ -168,7 +168,26 @@ set_io_pin_constraint -pin_names [get_ports {w_*}] \
   -region top:[expr {$middle - $weight_span / 2}]-[expr {$middle + $weight_span / 2}]
 set_io_pin_constraint -pin_names [get_ports {a_*}] -region left:$band_bottom-$band_top
 set_io_pin_constraint -pin_names [get_ports {r_*}] -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
+
+# Scan ports of the top's own chains and scan_en sit at the middle of the south
+# edge, below the central column channel, and each tile's under its own column.
+set scan_span 16.0
+set top_scan [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_io_pin_constraint -pin_names $top_scan \
+  -region bottom:[expr {$middle - $scan_span / 2}]-[expr {$middle + $scan_span / 2}]
+for {set column 0} {$column < 4} {incr column} {
+  set ports {}
+  for {set row 0} {$row < 4} {incr row} {
+    set first [expr {8 * (4 * $row + $column) + 8}]
+    for {set bit $first} {$bit < $first + 8} {incr bit} {
+      lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  set left [expr {$array_x + $column * $pitch_x + $keepout}]
+  set_io_pin_constraint -pin_names [get_ports $ports] \
+    -region bottom:$left-[expr {$left + $tile_width - 2 * $keepout}]
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2
 
 save_stage floorplan

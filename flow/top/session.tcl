@@ -7,22 +7,35 @@ set tile_views $::env(TILE_VIEWS)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Read the technology, the cells, the macros and the slow corner
+# Read the technology, the cells and the macros
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
 read_lef $platform_dir/lef/fakeram7_256x32.lef
 read_lef $tile_views/sma_tile.lef
-foreach library $slow_libraries {
-  read_liberty $library
-}
-read_liberty $library_dir/fakeram7_256x32.lib
-read_liberty $tile_views/sma_tile_SS.lib
 
-# Load the functional constraints and wire values
+# Read the corners that the stage names, SS alone by default. The metadata
+# SRAM has a typical view only, which stands in at every corner.
+if {![info exists timing_corners]} {
+  set timing_corners SS
+}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  foreach library [corner_libraries $corner] {
+    read_liberty -corner $corner $library
+  }
+  read_liberty -corner $corner $library_dir/fakeram7_256x32.lib
+  read_liberty -corner $corner $tile_views/sma_tile_$corner.lib
+}
+
+# Load the functional constraints and wire values. Port delays count
+# from the clock's mean arrival once a stage sets clock_tree_built.
 proc load_constraints {} {
   read_sdc constraints/sma_top.func.sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 
@@ -31,6 +44,10 @@ proc load_constraints {} {
   # counts only in shift mode, at 10 ns, so the flow leaves it out here.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+
+  # Time clock wires as M5 and M6, where most of the tree is routed. The
+  # platform's clock value of 51 ohm/um is over twice theirs.
+  set_wire_rc -clock -layers {M5 M6}
 }
 
 # Route signals on M2 to M7 and the clock on M4 to M7
@@ -53,20 +70,256 @@ proc save_stage {stage} {
   write_def $::build_dir/$stage.def
 }
 
-# Write the timing and area figures of a stage
+# Write the timing and area figures of a stage, with hold once the tree
+# is built
 proc report_stage {stage} {
   set file $::report_dir/$stage.rpt
   puts "Reporting $stage into $file"
-  report_worst_slack -max -digits 1 > $file
-  report_tns -max -digits 1 >> $file
-  report_worst_slack -min -digits 1 >> $file
+  set sides max
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend sides min
+  }
+  set lines {}
+  foreach side $sides {
+    foreach corner $::timing_corners {
+      set worst [worst_slack -$side -corner $corner]
+      set total [total_negative_slack -$side -corner $corner]
+      lappend lines [format "Slack %s at %s: worst %.1f ps, total %.1f ps" $side $corner $worst $total]
+    }
+  }
+  lappend lines [threshold_mix]
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
   report_design_area >> $file
-  report_checks -path_delay max -group_path_count 20 -format end >> $file
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $file
-  report_checks -path_delay min -group_path_count 5 -format end >> $file
+  foreach side $sides {
+    report_checks -path_delay $side -group_path_count 20 -format end >> $file
+    report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} >> $file
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
   report_design_area
+}
+
+# Count standard cells by threshold flavour, without taps and fill
+proc threshold_mix {} {
+  set counts {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  format "Cells %d: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $total \
+    [expr {100.0 * [dict get $counts R] / $total}] \
+    [expr {100.0 * [dict get $counts L] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]
+}
+
+# Report how full the rows are, macros left out
+proc report_rows {stage} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set cell_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    incr cell_count
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy]}]
+  }
+  set dbu [$block getDefUnits]
+  set line [format "rows: %d cells, %.1f um2 in %.1f um2 of rows, %.1f%% utilization" $cell_count \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $cell_area / $row_area}]]
+  puts $line
+  set report [open $::report_dir/$stage.rpt a]
+  puts $report $line
+  close $report
+}
+
+# Clock arrival at a pin, midway between early and late, for one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin] in $corner"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Latest clock arrival at a pin, with the late derate, for one corner
+proc late_clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin] in $corner"
+  }
+  return $late
+}
+
+# Write the clock arrival at the tile clock pins and at the top's flops
+# and SRAMs for each corner, midway between early and late as the port
+# budgets take it, and the latest arrival at a flop of the top with the
+# late derate
+proc report_clock_arrival {stage} {
+  set file [open $::report_dir/$stage.clock.rpt w]
+  set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == sma_tile" *] -filter "name == clk"]
+  set memory_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_256x32" -hier *] -filter "name == clk"]
+  set sinks [::clock_arrival::sinks clk]
+  foreach corner $::timing_corners {
+    set tiles [lmap pin $tile_pins {clock_arrival $pin $corner}]
+    set memories [lmap pin $memory_pins {clock_arrival $pin $corner}]
+    set flops [dict get $sinks $corner]
+    foreach {label times} [list "tile clock pins" $tiles "SRAM clock pins" $memories "top flops" [dict values $flops]] {
+      set least [tcl::mathfunc::min {*}$times]
+      set most [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set line [format "Clock at %s, %s: %d pins, mean %.1f ps, %.1f to %.1f ps, skew %.1f ps" \
+        $corner $label [llength $times] $mean $least $most [expr {$most - $least}]]
+      puts $line
+      puts $file $line
+    }
+    set ranked [lsort -real -decreasing -stride 2 -index 1 $flops]
+    set latest {0.0 none}
+    foreach {pin time} [lrange $ranked 0 39] {
+      set late [late_clock_arrival $pin $corner]
+      if {$late > [lindex $latest 0]} {
+        set latest [list $late [get_full_name $pin]]
+      }
+    }
+    set line [format "Clock at %s, latest at a top flop with the late derate: %.1f ps at %s" $corner {*}$latest]
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
+# Read the tile's own insertion from its slow timing view: the clock tree
+# path from its clock pin to its flops, midway between the shortest and
+# the longest, at the slew that the H-tree gives the pin
+proc tile_insertion {view slew} {
+  set text [read [open $view]]
+  set pin [string range $text [string first {pin("clk")} $text] end]
+  set found {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set table [string range $pin [string first "timing_type : $kind;" $pin] end]
+    if {![regexp {cell_rise\((\w+)\)} $table -> template] || ![regexp {values\("([^"]+)"\)} $table -> values]} {
+      error "no $kind in $view"
+    }
+    set layout [string range $text [string first "lu_table_template($template)" $text] end]
+    regexp {index_1\("([^"]+)"\)} $layout -> index
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set value [lindex $delays end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      if {$slew <= [lindex $slews $i]} {
+        set low [lindex $slews [expr {$i - 1}]]
+        set share [expr {($slew - $low) / ([lindex $slews $i] - $low)}]
+        set value [expr {[lindex $delays [expr {$i - 1}]] + $share * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend found $value
+  }
+  expr {([lindex $found 0] + [lindex $found 1]) / 2}
+}
+
+# Mean clock arrival in the tiles' flops at SS: at their clock pins, and
+# the tile's own insertion at the slew that the pins see
+proc tile_flop_arrival {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == sma_tile" *] -filter "name == clk"]
+  set times [lmap pin $pins {clock_arrival $pin SS}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  set inside [tile_insertion $::tile_views/sma_tile_SS.lib $slew]
+  puts [format "Tile clock pins at SS: mean %.1f ps, %.1f to %.1f ps; %.1f ps inside at %.1f ps slew; tiles' flops at %.1f ps" \
+    $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $inside $slew [expr {$mean + $inside}]]
+  expr {$mean + $inside}
+}
+
+# Mean clock arrival at the top's own flops at SS
+proc top_flop_arrival {} {
+  set flops [dict get [::clock_arrival::sinks clk] SS]
+  expr {[tcl::mathop::+ {*}[dict values $flops]] / [dict size $flops]}
+}
+
+# Delay buffers of the top's branch, in order from the branch buffer.
+# Each new one goes in just ahead of the tap, whose net keeps its name.
+proc delay_buffers {} {
+  set found {}
+  set net [[[[ord::get_db_block] findInst clock_branch_buffer] findITerm Y] getNet]
+  while {1} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      return $found
+    }
+    lappend found $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# Move the branch of the top's own flops, clock gates and SRAMs to the
+# tiles' mean arrival at SS, by adding delay buffers ahead of the tap or
+# taking out the first after the branch buffer. Each one moves the whole
+# branch by its delay. They are LVT like the tiles' own trees, so that the
+# branch keeps step with the tiles at the fast corner too. The estimate
+# command is the stage's own.
+proc delay_top_branch {estimate} {
+  set block [ord::get_db_block]
+  set tap [get_pins clock_tap_buffer/A]
+  set start [[$block findInst clock_branch_buffer] getLocation]
+  set end [[$block findInst clock_tap_buffer] getLocation]
+  set wanted [expr {[clock_arrival $tap SS] + [tile_flop_arrival] - [top_flop_arrival]}]
+  puts [format "Top branch: tap at %.1f ps, wanted at %.1f ps" [clock_arrival $tap SS] $wanted]
+  set held [concat [list [$block findInst clock_branch_buffer] [$block findInst clock_tap_buffer]] [delay_buffers]]
+  foreach inst $held {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set step 30.0
+  while {[clock_arrival $tap SS] < $wanted - $step / 2 && [llength [delay_buffers]] < 40} {
+    set before [clock_arrival $tap SS]
+    set share [expr {([llength [delay_buffers]] + 1) / 41.0}]
+    set x [expr {([lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $share) / 1000.0 + 1.0}]
+    set y [expr {([lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $share) / 1000.0}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net clock_branch -location [list $x $y] \
+      -buffer_name clock_delay -net_name clock_delay
+    eval $estimate
+    set step [expr {[clock_arrival $tap SS] - $before}]
+  }
+  while {[clock_arrival $tap SS] > $wanted + $step / 2 && [llength [delay_buffers]] > 0} {
+    set before [clock_arrival $tap SS]
+    set buffer [lindex [delay_buffers] 0]
+    set branch [[$block findInst clock_branch_buffer] findITerm Y]
+    set input [$branch getNet]
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    $branch disconnect
+    odb::dbNet_destroy $input
+    $branch connect $output
+    eval $estimate
+    set step [expr {$before - [clock_arrival $tap SS]}]
+  }
+  puts [format "Top branch: %d delay buffers, tap at %.1f ps" [llength [delay_buffers]] [clock_arrival $tap SS]]
+  foreach inst [concat [list [$block findInst clock_branch_buffer] [$block findInst clock_tap_buffer]] [delay_buffers]] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Let hold repair use the delay cells, which the bar on fractional
+# sizes would otherwise keep out; with them it needs far fewer cells
+proc allow_hold_cells {} {
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 }

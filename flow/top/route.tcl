@@ -1,0 +1,41 @@
+# Top routing
+
+set timing_corners {SS FF}
+set clock_tree_built 1
+source flow/top/session.tcl
+open_stage cts
+
+# Route globally on M2 to M7, stopping on any overflow
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+report_clock_arrival global_route
+
+# Move the top's branch back to the tiles' mean arrival, which the routed
+# H-tree has moved, repair what the routed wires cost, then route the
+# changed nets again
+global_route -start_incremental
+delay_top_branch {estimate_parasitics -global_routing}
+repair_timing -setup -setup_margin 5
+allow_hold_cells
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_repair
+report_clock_arrival global_repair
+
+# Route in detail, nothing above M7, where the SoC's grid begins
+set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
+detailed_route {*}$route_layers -output_drc $report_dir/route_drc.rpt
+
+# Repair on the extracted routes what detailed routing cost, and route the
+# changes again. Slew keeps a tenth of its limit in hand, because sign-off
+# reads long and detoured wires slower than the layout's timer does.
+repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 5 \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -design_args {-slew_margin 10} \
+  -route_args $route_layers
+
+save_stage route
