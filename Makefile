@@ -65,3 +65,10 @@ check:
 pictures: build/sma_tile/final.def build/sma_top/final.def
 	LEVEL=sma_tile QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/pictures.tcl
 	LEVEL=sma_top QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/pictures.tcl
+
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own checks. Its failures are the next work.
+.PHONY: signoff
+signoff:
+	bash checks/signoff_all.sh
+include checks/checks.mk

@@ -1,0 +1,118 @@
+# Checks beside sign-off
+
+CHECKS_FAULTS := build/checks/faults
+TILE_SIGNOFF_RUN ?= build/signoff/tile-full
+TOP_SIGNOFF_RUN ?= build/signoff/top-full
+CHECK_TILE_NETLIST ?= build/sma_tile/final.v
+CHECK_TOP_NETLIST ?= build/sma_top/final.v
+
+.PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-x vt-mix clock-tree clock-tree-tile
+.PHONY: flat-timing outline
+.PHONY: scan-shift-fault reset-x-fault vt-mix-fault clock-tree-fault flat-timing-fault outline-fault
+
+own-checks: scan-shift reset-x vt-mix clock-tree flat-timing outline
+
+# Run a check on a fault planted in a copy of its input, and pass only when
+# the check fails on that fault: every quoted pattern must match a line of
+# its output. $(call expect_failure,COMMAND,PATTERNS,LOG)
+define expect_failure
+	@echo "running the check on the planted fault"
+	@$(1) 2>&1 | tee $(3); \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "FAIL  planted fault: the check passed"; exit 1; fi; \
+	for pattern in $(2); do \
+	  if ! grep -q -E "$$pattern" $(3); then echo "FAIL  planted fault: no line matches $$pattern"; exit 1; fi; \
+	  echo "PASS  planted fault caught: $$(grep -m 1 -E "$$pattern" $(3))"; \
+	done
+endef
+
+# Scan shift through every chain of the tile and of the top
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	TILE_NETLIST=$(CHECK_TILE_NETLIST) bash checks/scan_shift.sh sma_tile
+
+scan-shift-top:
+	TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) bash checks/scan_shift.sh sma_top
+
+scan-shift-fault:
+	rm -rf $(CHECKS_FAULTS)/scan_shift
+	mkdir -p $(CHECKS_FAULTS)/scan_shift
+	python3 checks/plant_fault.py cut-chain --netlist $(CHECK_TILE_NETLIST) --chains build/sma_tile/chains.txt \
+	  --chain 3 --output $(CHECKS_FAULTS)/scan_shift/final.v
+	$(call expect_failure,TILE_NETLIST=$(CHECKS_FAULTS)/scan_shift/final.v WORK=$(CHECKS_FAULTS)/scan_shift/run \
+	  bash checks/scan_shift.sh sma_tile,'^FAIL  chain 3:',$(CHECKS_FAULTS)/scan_shift/check.log)
+
+# Four-state reset of the top and the tile RTL
+reset-x:
+	bash checks/reset_x.sh
+
+reset-x-fault:
+	rm -rf $(CHECKS_FAULTS)/reset_x
+	mkdir -p $(CHECKS_FAULTS)/reset_x
+	python3 checks/plant_fault.py keep-unknown --rtl rtl --file sma_top_weight_port.sv --register w_ready \
+	  --output $(CHECKS_FAULTS)/reset_x/rtl
+	$(call expect_failure,RTL_DIR=$(CHECKS_FAULTS)/reset_x/rtl WORK=$(CHECKS_FAULTS)/reset_x/run \
+	  bash checks/reset_x.sh,'^FAIL  sma_top w_ready:',$(CHECKS_FAULTS)/reset_x/check.log)
+
+# Vt mix of the routed tile and of the top's own cells
+vt-mix:
+	python3 checks/vt_mix.py sma_tile=build/sma_tile/final.def sma_top=build/sma_top/final.def
+
+vt-mix-fault:
+	rm -rf $(CHECKS_FAULTS)/vt_mix
+	mkdir -p $(CHECKS_FAULTS)/vt_mix
+	python3 checks/plant_fault.py swap-vt --def build/sma_tile/final.def --source R --target SL \
+	  --output $(CHECKS_FAULTS)/vt_mix/final.def
+	$(call expect_failure,python3 checks/vt_mix.py sma_tile=$(CHECKS_FAULTS)/vt_mix/final.def,\
+	  '^FAIL  sma_tile SLVT:' '^FAIL  sma_tile RVT:',$(CHECKS_FAULTS)/vt_mix/check.log)
+
+# Insertion delay, skew and port register arrival, flat across the top,
+# and the tile alone against its share of the budgets
+clock-tree:
+	TILE_SIGNOFF=$(TILE_SIGNOFF_RUN) TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) bash checks/clock_tree.sh sma_top
+
+clock-tree-tile:
+	TILE_SIGNOFF=$(TILE_SIGNOFF_RUN) bash checks/clock_tree.sh sma_tile
+
+# The fault loads one leaf clock net of the tile forty times over
+clock-tree-fault:
+	rm -rf $(CHECKS_FAULTS)/clock_tree
+	mkdir -p $(CHECKS_FAULTS)/clock_tree/run/layout $(CHECKS_FAULTS)/clock_tree/run/parasitics
+	cp $(TILE_SIGNOFF_RUN)/layout/final.v $(CHECKS_FAULTS)/clock_tree/run/layout/
+	python3 checks/plant_fault.py scale-capacitance --spef $(TILE_SIGNOFF_RUN)/parasitics/SS.spef \
+	  --net-pattern 'clknet_leaf_\d+_clk' --factor 40 --output $(CHECKS_FAULTS)/clock_tree/run/parasitics/SS.spef
+	$(call expect_failure,TILE_SIGNOFF=$(CHECKS_FAULTS)/clock_tree/run CORNERS=SS WORK=$(CHECKS_FAULTS)/clock_tree/check \
+	  bash checks/clock_tree.sh sma_tile,'^FAIL  skew SS:',$(CHECKS_FAULTS)/clock_tree/check.log)
+
+# Setup and hold of the top with its tiles, both modes, both corners
+flat-timing:
+	TILE_SIGNOFF=$(TILE_SIGNOFF_RUN) TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) bash checks/flat_timing.sh
+
+# The fault gives every net of the tile ten times its capacitance; only the
+# functional mode at SS is run
+flat-timing-fault:
+	rm -rf $(CHECKS_FAULTS)/flat_timing
+	mkdir -p $(CHECKS_FAULTS)/flat_timing/run/layout $(CHECKS_FAULTS)/flat_timing/run/parasitics
+	cp $(TILE_SIGNOFF_RUN)/layout/final.v $(CHECKS_FAULTS)/flat_timing/run/layout/
+	python3 checks/plant_fault.py scale-capacitance --spef $(TILE_SIGNOFF_RUN)/parasitics/SS.spef \
+	  --factor 10 --output $(CHECKS_FAULTS)/flat_timing/run/parasitics/SS.spef
+	$(call expect_failure,TILE_SIGNOFF=$(CHECKS_FAULTS)/flat_timing/run TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) MODES=func CORNERS=SS \
+	  WORK=$(CHECKS_FAULTS)/flat_timing/check bash checks/flat_timing.sh,'^FAIL  setup func SS:',\
+	  $(CHECKS_FAULTS)/flat_timing/check.log)
+
+# Utilization and aspect of the final tile, die aspect and channels of the top
+outline:
+	bash checks/outline.sh
+
+# The fault makes the tile's die taller and moves the east column of tiles
+outline-fault:
+	rm -rf $(CHECKS_FAULTS)/outline
+	mkdir -p $(CHECKS_FAULTS)/outline
+	python3 checks/plant_fault.py stretch-die --def build/sma_tile/final.def --factor 1.3 \
+	  --output $(CHECKS_FAULTS)/outline/sma_tile.def
+	python3 checks/plant_fault.py move-tiles --def build/sma_top/final.def --shift-um 6 \
+	  --output $(CHECKS_FAULTS)/outline/sma_top.def
+	$(call expect_failure,TILE_DEF=$(CHECKS_FAULTS)/outline/sma_tile.def TOP_DEF=$(CHECKS_FAULTS)/outline/sma_top.def \
+	  WORK=$(CHECKS_FAULTS)/outline/check bash checks/outline.sh,'^FAIL  tile aspect:' '^FAIL  channels:',\
+	  $(CHECKS_FAULTS)/outline/check.log)
