@@ -1,8 +1,9 @@
 # Checks beside sign-off
 
 CHECKS_FAULTS := build/checks/faults
-TILE_SIGNOFF_RUN ?= build/signoff/tile-full
-TOP_SIGNOFF_RUN ?= build/signoff/top-full
+# Sign-off runs whose final netlists and parasitics the flat checks read
+TILE_SIGNOFF_RUN ?= build/signoff/sma_tile
+TOP_SIGNOFF_RUN ?= build/signoff/sma_top
 CHECK_TILE_NETLIST ?= build/sma_tile/final.v
 CHECK_TOP_NETLIST ?= build/sma_top/final.v
 

@@ -226,7 +226,7 @@ if {$level eq "sma_tile"} {
   set ys [lsort -unique -integer [lmap inst $tiles {[$inst getBBox] yMin}]]
   set tile_box [[lindex $tiles 0] getBBox]
   set gaps {}
-  foreach list [list $xs $ys] size [list [$tile_box dx] [$tile_box dy]] {
+  foreach list [list $xs $ys] size [list [$tile_box getDX] [$tile_box getDY]] {
     for {set i 1} {$i < [llength $list]} {incr i} {
       lappend gaps [um [expr {[lindex $list $i] - [lindex $list [expr {$i - 1}]] - $size}]]
     }
@@ -237,20 +237,31 @@ if {$level eq "sma_tile"} {
     [format "%d columns, %d rows, channels %.3f to %.3f um" [llength $xs] [llength $ys] $narrowest $widest]
 
   # Two SRAMs in the band above the array, their pin edges facing each other
-  set array_top [expr {[tcl::mathfunc::max {*}$ys] + [$tile_box dy]}]
+  set array_top [expr {[tcl::mathfunc::max {*}$ys] + [$tile_box getDY]}]
   set above [llength [lmap inst $memories {expr {[[$inst getBBox] yMin] >= $array_top ? 1 : [continue]}}]]
   set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $memories]
   set facing [expr {[llength $sorted] == 2 && [[lindex $sorted 0] getOrient] eq "MY" && [[lindex $sorted 1] getOrient] eq "R0"}]
   judge [expr {[llength $memories] == 2 && $above == 2 && $facing}] "SRAMs" \
     "[llength $memories] in the band: $above, orientations [lmap inst $sorted {$inst getOrient}]"
 
-  # Keep-outs around every macro
-  set halos 0
+  # Keep-outs around every macro: a halo, a blockage, or rows cut back at
+  # least 1 um from its edges, so that no cell can be placed against it
+  set keepout [ord::microns_to_dbu 1.0]
+  set crowded {}
   foreach inst [concat $tiles $memories] {
-    if {[$inst getHalo] ne "NULL"} { incr halos }
+    set box [$inst getBBox]
+    if {[$inst getHalo] ne "NULL"} continue
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] < [$box xMax] + $keepout && [$row_box xMax] > [$box xMin] - $keepout &&
+          [$row_box yMin] < [$box yMax] + $keepout && [$row_box yMax] > [$box yMin] - $keepout} {
+        lappend crowded [$inst getName]
+        break
+      }
+    }
   }
-  set blockages [llength [$block getBlockages]]
-  judge [expr {$halos == 18 || $blockages > 0}] "keep-outs" "$halos macros with a halo, $blockages placement blockages"
+  judge [expr {[llength $crowded] == 0}] "keep-outs" \
+    "[llength [concat $tiles $memories]] macros, [llength $crowded] with a row closer than 1 um [lrange $crowded 0 3]"
 
   # Port sides
   foreach {pattern edge layers} {w_* north {M5 M7} clk north {M5 M7} rst_n north {M5 M7} a_* west {M4 M6} r_* east {M4 M6} scan_* south {M5 M7}} {

@@ -1,8 +1,8 @@
 # Timer sessions of the flat checks, sourced by their scripts
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-tile_run=${TILE_SIGNOFF:-build/signoff/tile-full}
-top_run=${TOP_SIGNOFF:-build/signoff/top-full}
+tile_run=${TILE_SIGNOFF:-build/signoff/sma_tile}
+top_run=${TOP_SIGNOFF:-build/signoff/sma_top}
 threads=${CHECK_THREADS:-4}
 
 passed=0
