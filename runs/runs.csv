@@ -25,4 +25,5 @@ top-route-2,2026-12-20,uncommitted,sma_top,final,19.7,0.0,6.9,0,0,52509,7745,top
 top-route-3,2026-12-20,uncommitted,sma_top,signoff,26.4,0.0,8.2,0,0,53103,7666,gated trees chosen by slew; whole sign-off: setup +28.1 ps; hold +8.3 ps; clock slew 28.2 ps at TT; drc and lvs pass; fails ir (3.2%) and equiv and rtl (tile scan inputs); see top-signoff-1.rst
 top-route-4,2026-12-20,uncommitted,sma_top,final,21.2,0.0,6.8,0,0,53027,7884,M7 straps every 11.88 um; sign-off ir VDD passes and VSS 2.31% at the west SRAM; equiv and rtl pass with scan_in held low; one slew over its limit (371 of 320 ps) on a detoured net; see top-signoff-1.rst
 tile-signoff-1,2026-12-20,725c2f1,sma_tile,sign-off,26.5,0.0,9.1,0,0,21954,4000,SIGNOFF PASS: every check of the sign-off command passed; see tile-signoff-1.rst
-top-route-5,2026-12-20,c5006e1,sma_top,final,,,,,,57401,,grid of its own over each SRAM (M5 every 1.08 um) and a second repair of the extracted routes; Vt mix from its final DEF (SLVT 21.0%; RVT 59.9%); its whole sign-off run was still running at the end of the session and is not recorded
+top-route-5,2026-12-20,c5006e1,sma_top,final,,,,,,57401,,grid of its own over each SRAM (M5 every 1.08 um) and a second repair of the extracted routes; Vt mix from its final DEF (SLVT 21.0%; RVT 59.9%); signed off as run top-signoff-2
+top-signoff-2,2026-12-20,c5006e1,sma_top,sign-off,17.6,0.0,12.1,0,0,57401,8480,whole sign-off of the top-route-5 layout with --record: SIGNOFF PASS (29 checks; setup at SS; hold at FF; IR 1.83% on VSS); the flat clock check fails the port register window (480 to 498 ps against 560 to 590 ps); see top-signoff-1.rst

@@ -15,3 +15,19 @@ sma_tile,setup_slack_ns,0.026458
 sma_tile,synth_cells,18310
 sma_tile,timed_endpoints,23736
 sma_tile,wire_length_um,128067
+sma_top,bench_cycles,2110
+sma_top,bench_dense_step_cycles,31.12
+sma_top,bench_metadata_packet_cycles,1
+sma_top,bench_peak_window_rate_pct,100
+sma_top,cell_area_um2,8352.01
+sma_top,core_area_um2,176725
+sma_top,die_area_um2,178553
+sma_top,excepted_endpoints,0
+sma_top,exceptions,2
+sma_top,hold_slack_ns,0.012063
+sma_top,period_ns,0.889
+sma_top,power_mw,130.896
+sma_top,setup_slack_ns,0.017558
+sma_top,synth_cells,21443
+sma_top,timed_endpoints,50664
+sma_top,wire_length_um,1.85355e+06

@@ -49,8 +49,8 @@ Figure                                top-route-3   top-route-4   top-route-5
 M7 pair pitch (um)                    23.76         11.88         11.88
 M5 straps over each SRAM, each net    2             2             8
 Feed points, VDD and VSS              190, 180      380, 351      380, 351
-Drop on VDD (mV)                      21.1          13.3          open
-Drop on VSS (mV)                      22.4          16.2          open
+Drop on VDD (mV)                      21.1          13.3          10.1
+Drop on VSS (mV)                      22.4          16.2          12.8
 ====================================  ============  ============  ============
 
 Slew after routing
@@ -65,9 +65,29 @@ The layout's own timer reads such wires faster than sign-off does, so the
 routing stage now repairs the extracted routes once more, keeping a fifth of
 each slew limit in hand, and routes the changes again.
 
-Not ours
---------
+Second whole run
+----------------
 
-The levels check needs a passing whole run of the tile on the same GDS, and
-the tile's own runs were partial or failed when this one ran. The record
-check needs a run with ``--record``, which the next whole run makes.
+The fifth layout (``top-route-5``), with the grid over the SRAMs and the
+repair after detailed routing, went through the whole run with ``--record``
+in 68 minutes and ended in SIGNOFF PASS, 29 checks passed. The tile's own
+whole run had passed by then, so levels passed too, and the top's power
+counts the tiles' own at 130.9 mW::
+
+    drop/VSS pass 1.8317 % (at most 2), 12.8 mV at u_meta_ram.u_meta0 (214.996, 362.064)
+    setup/func/SS pass 0.017558 ns (at least 0), rst_n to u_result_fifo.r_valid$_SDFFE_PP0P_/D
+    hold/func/FF pass 0.012063 ns (at least 0), u_drain.sums[75]$_DFFE_PP_/QN to u_drain.sums[34]$_DFFE_PP_/SI
+    slew/func/TT pass 34.252 ps (at most 60), u_activation.act_valid[4]$_SDFF_PP0_/CLK; 0 of 5977 pins over
+
+Not checked, or failed elsewhere
+--------------------------------
+
+The flat clock check of the project on this layout passes insertion (latest
+flop 532.8 ps at SS with late derate) and skew (61.1 ps at SS, 59.5 ps at
+FF), and fails the port registers' window: all 926 arrive between 480 and
+498 ps at SS, under the 560 to 590 ps that the specification asks for. The
+tree follows the budget of 280 ps to the tile clock pins and puts the top's
+flops at the tiles' mean, and the tile's own tree takes about 220 ps of its
+280 ps share, so the whole block arrives about 70 ps before the window. The
+skew parts there read 25.7 ps across the tile means and -15.7 ps between the
+top's flops and the tiles' mean at SS.
