@@ -103,10 +103,14 @@ module sma_tile_window_queue
   logic [POINTER_BITS-1:0] occupancy;
   assign occupancy = write_pointer - oldest_pointer;
 
-  queue_depth: assert property (@(posedge clk) disable iff (!reset_n) occupancy <= POINTER_BITS'(DEPTH))
+  // Both checks need the reset released both as sampled at the edge, like
+  // the pointers see it, and now. The disable condition alone reads the
+  // reset already released at the edge that leaves reset, while the
+  // sampled occupancy is still unknown.
+  queue_depth: assert property (@(posedge clk) disable iff (!reset_n) reset_n |-> occupancy <= POINTER_BITS'(DEPTH))
     else $error("window queue holds more than %0d windows", DEPTH);
 
-  credit_per_window: assert property (@(posedge clk) disable iff (!reset_n) credit_now |-> occupancy != '0)
+  credit_per_window: assert property (@(posedge clk) disable iff (!reset_n) reset_n && credit_now |-> occupancy != '0)
     else $error("credit without an outstanding window");
 
 endmodule
