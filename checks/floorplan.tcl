@@ -91,39 +91,42 @@ proc scan_summary {block} {
   return [list $plain $scan]
 }
 
+# Find the next hop of a chain from a net: a scan input (SI) or a scan_out
+# port, on the net itself or behind buffers and inverters, which repair
+# puts on chain wires. Functional loads of the net are passed over.
+proc chain_hop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list si $iterm] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+  }
+  if {$depth == 0} { return {} }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] ne "CORE" || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set hop [chain_hop [$output getNet] [expr {$depth - 1}]]
+      if {[llength $hop] > 0} { return $hop }
+    }
+  }
+  return {}
+}
+
 # Trace one chain from its scan_in port through SI and QN to a scan_out port
 proc trace_chain {block port} {
   set net [[$block findBTerm $port] getNet]
   set length 0
   while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [[$iterm getInst] findITerm QN]
-        break
-      }
-    }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { return [list $length [$bterm getName]] }
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "CORE"} continue
-        set out [lsearch -inline -glob [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : ""}}] *]
-        if {$out ne ""} {
-          set next $out
-          break
-        }
-      }
-      if {$next eq "NULL"} { return [list $length none] }
-      set net [$next getNet]
-      continue
-    }
+    set hop [chain_hop $net 40]
+    if {[llength $hop] == 0} { return [list $length none] }
+    lassign $hop kind target
+    if {$kind eq "port"} { return [list $length $target] }
     incr length
     if {$length > 100000} { return [list $length loop] }
-    set net [$next getNet]
+    set net [[[$target getInst] findITerm QN] getNet]
   }
   return [list $length none]
 }
