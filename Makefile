@@ -56,6 +56,12 @@ floorplan-check-fault: $(TILE_BUILD)/placed.odb
 	  echo "the floorplan check passed a pin on M4"; exit 1; fi
 	grep -q 'FAIL  tile pins.*win_valid' build/faults/pin_layer.log
 	echo "the floorplan check fails on a pin on M4, as it must"
+	python3 checks/plant_fault.py cut-chain-def --chains $(TILE_BUILD)/chains.txt --chain 3 \
+	  --def $(TILE_BUILD)/placed.def --output build/faults/chain_cut.def
+	if $(call floorplan_check,sma_tile,build/faults/chain_cut.def) > build/faults/chain_cut.log 2>&1; then \
+	  echo "the floorplan check passed a broken chain"; exit 1; fi
+	grep -q 'FAIL  scan chains:' build/faults/chain_cut.log
+	echo "the floorplan check fails on a broken chain, as it must"
 
 check:
 	bash checks/ci.sh

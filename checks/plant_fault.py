@@ -40,6 +40,28 @@ def cut_chain(args):
     print(f"cut chain {args.chain} at flop {len(chain) // 2 + 1} of {len(chain)}: {flop}")
 
 
+def cut_chain_def(args):
+    # Find the middle flop of the chain
+    chain = None
+    with open(args.chains) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not line.startswith("#") and fields[0] == str(args.chain):
+                chain = fields[2:]
+    if not chain:
+        fail(f"chain {args.chain} not in {args.chains}")
+    flop = chain[len(chain) // 2]
+
+    # Take its scan input off its net in a copy of the DEF
+    escaped = flop.replace("[", "\\[").replace("]", "\\]")
+    text = open(args.def_file).read()
+    pin = f" ( {escaped} SI )"
+    if text.count(pin) != 1:
+        fail(f"flop {flop} has {text.count(pin)} SI connections in {args.def_file}")
+    open(args.output, "w").write(text.replace(pin, ""))
+    print(f"cut chain {args.chain} at flop {len(chain) // 2 + 1} of {len(chain)}: {flop}")
+
+
 def keep_unknown(args):
     # Copy the RTL and feed the register's old value into its next state
     shutil.rmtree(args.output, ignore_errors=True)
@@ -159,6 +181,13 @@ def main():
     command.add_argument("--chain", type=int, default=3)
     command.add_argument("--output", required=True)
     command.set_defaults(run=cut_chain)
+
+    command = commands.add_parser("cut-chain-def", help="take one flop's scan input off its net in a DEF")
+    command.add_argument("--chains", required=True)
+    command.add_argument("--chain", type=int, default=3)
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--output", required=True)
+    command.set_defaults(run=cut_chain_def)
 
     command = commands.add_parser("keep-unknown", help="let a register keep its unknown start value")
     command.add_argument("--rtl", default="rtl")
