@@ -47,7 +47,8 @@ tile-floorplan-check: $(TILE_BUILD)/placed.odb
 top-floorplan-check:
 	$(call floorplan_check,sma_top,build/sma_top/placed.def)
 
-# Move one tile pin off its layer in a copy: the check must fail on it
+# Move one tile pin off its layer in a copy, and take one flop off its
+# chain in another: the check must fail on each
 floorplan-check-fault: $(TILE_BUILD)/placed.odb
 	mkdir -p build/faults
 	awk '/^ *- win_valid /{pin=1} pin && /LAYER M[35] /{sub(/LAYER M[35] /, "LAYER M4 "); pin=0} {print}' \
@@ -79,12 +80,10 @@ signoff:
 	bash checks/signoff_all.sh
 include checks/checks.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC.
-# The top's LEF and Liberty are not written by the flow yet, so this target
-# fails on them until they are.
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF := build/handoff
 .PHONY: views
-views: tile-final tile-views top-final top-gds
+views: tile-final tile-views top-final top-gds top-views
 	mkdir -p $(HANDOFF)/sma_tile $(HANDOFF)/sma_top
 	cp build/sma_tile/final.gds build/sma_tile/final.v build/sma_tile/final.spef $(HANDOFF)/sma_tile/
 	cp build/sma_tile/views/sma_tile.lef build/sma_tile/views/sma_tile_*.lib $(HANDOFF)/sma_tile/

@@ -145,3 +145,36 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds
 	  -rd design=$(TOP) -rd source=$(TOP_BUILD)/final.def -rd target=$@ \
 	  -r flow/top/stream.py > $(TOP_LOGS)/stream.log 2>&1
 	test -s $@
+
+# Views of the top for the chip: the abstract, and one timing view a
+# corner, each written in a session of its own from constraints without
+# a driving cell
+TOP_OWN_VIEWS := $(TOP_BUILD)/views
+TOP_CORNERS := SS TT FF
+.PHONY: top-views
+top-views: $(TOP_OWN_VIEWS)/$(TOP).lef $(TOP_CORNERS:%=$(TOP_OWN_VIEWS)/$(TOP)_%.lib)
+
+$(TOP_OWN_VIEWS)/view.sdc: constraints/sma_top.func.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(TOP_STAMPS)/abstract: $(TOP_BUILD)/final.odb $(TOP_SESSION_VIEWS) flow/top/abstract.tcl $(TOP_SESSION) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+$(TOP_STAMPS)/view_%: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_OWN_VIEWS)/view.sdc $(TOP_SESSION_VIEWS) \
+  $(TOP_VIEWS)/sma_tile_%.lib flow/top/timing_view.tcl $(TOP_SESSION) top-always
+	$(call top_stamp,$(LAYOUT_VERSION) $*)
+
+.SECONDARY: $(TOP_CORNERS:%=$(TOP_STAMPS)/view_%)
+
+$(TOP_OWN_VIEWS)/$(TOP).lef: $(TOP_STAMPS)/abstract
+	@mkdir -p $(@D) $(TOP_LOGS)
+	rm -f $@
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/abstract.tcl,$(TOP_LOGS)/abstract.log)
+	test -s $@
+
+$(TOP_OWN_VIEWS)/$(TOP)_%.lib: $(TOP_STAMPS)/view_%
+	@mkdir -p $(@D) $(TOP_LOGS)
+	rm -f $@
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) VIEW_CORNER=$* $(call lay_out,flow/top/timing_view.tcl,$(TOP_LOGS)/view_$*.log)
+	test -s $@
