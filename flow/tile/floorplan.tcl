@@ -34,10 +34,11 @@ foreach library [[ord::get_db] getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-# Size the core 1.5 wide by 1 high with the scan netlist at 51%. The
-# clock tree, port buffers and repair add about a tenth to the area,
-# which brings the routed tile to 57%.
-set core_area [expr {($cell_area + $scan_growth) / 0.51}]
+# Size the core 1.5 wide by 1 high with the scan netlist at 50%. The
+# clock tree, port buffers and hold and setup repair add about an eighth
+# to the area (51% grew to 57.5% in run tile-final-2), which brings the
+# routed tile to about 56.5%, under the specification's 57%.
+set core_area [expr {($cell_area + $scan_growth) / 0.50}]
 set rows [expr {2 * round(sqrt($core_area / 1.5) / $row_height / 2)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {2 * round($core_area / $core_height / $site_width / 2)}]
