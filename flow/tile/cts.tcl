@@ -22,10 +22,12 @@ load_constraints
 estimate_parasitics -placement
 report_clock_arrival cts
 
-# Repair setup at SS and hold at FF, keeping a little of each in hand
+# Repair setup at SS and hold at FF, keeping a little of each in hand.
+# Hold keeps 10 ps, since the extracted routes took 2 ps of a 5 ps margin
+# (run tile-final-3) and a tile's hold reads a few ps worse inside the top.
 repair_timing -setup -setup_margin 10
 allow_hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ report_stage global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 allow_hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
