@@ -27,3 +27,6 @@ top-route-4,2026-12-20,uncommitted,sma_top,final,21.2,0.0,6.8,0,0,53027,7884,M7 
 tile-signoff-1,2026-12-20,725c2f1,sma_tile,sign-off,26.5,0.0,9.1,0,0,21954,4000,SIGNOFF PASS: every check of the sign-off command passed; see tile-signoff-1.rst
 top-route-5,2026-12-20,c5006e1,sma_top,final,,,,,,57401,,grid of its own over each SRAM (M5 every 1.08 um) and a second repair of the extracted routes; Vt mix from its final DEF (SLVT 21.0%; RVT 59.9%); signed off as run top-signoff-2
 top-signoff-2,2026-12-20,c5006e1,sma_top,sign-off,17.6,0.0,12.1,0,0,57401,8480,whole sign-off of the top-route-5 layout with --record: SIGNOFF PASS (29 checks; setup at SS; hold at FF; IR 1.83% on VSS); the flat clock check fails the port register window (480 to 498 ps against 560 to 590 ps); see top-signoff-1.rst
+tile-final-3,2026-12-20,a56e63d,sma_tile,final,29.6,0.0,2.8,0,,21977,4029,core sized for 50% after the scan swap (was 51%): die 105.624 by 71.280 um; routed core 56.33% full; sign-off slack run: setup +29.6 ps at SS and hold +2.8 ps at FF; see tile-final-3.rst
+tile-final-4,2026-12-20,uncommitted,sma_tile,final,26.2,0.0,5.2,0,,22108,4042,hold margin of 10 ps at the tree and after global route (was 5); routed core 56.52% full; sign-off slack run: setup +26.2 ps at SS and hold +5.2 ps at FF; Vt SLVT 7.3% RVT 76.8%; see tile-final-3.rst
+top-route-6,2026-12-20,uncommitted,sma_top,final,-17.3,-1929.4,13.3,0,,67785,,root delay buffer (tiles' flops at 506 ps at the tree) and the 926 port registers on a branch of their own 35 ps after the tiles' mean; setup repair without threshold swaps (SLVT 19.9%); setup missed at the activation inputs behind hold padding; not signed off; see top-route-6.rst

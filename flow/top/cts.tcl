@@ -208,8 +208,9 @@ set clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the top's branch until its flops reach the tiles' mean at SS
-delay_top_branch {estimate_parasitics -placement}
+# Delay the whole tree until the tiles' flops reach their target at SS,
+# then the top's branch until its flops reach the tiles' mean
+delay_branches {estimate_parasitics -placement}
 detailed_placement
 
 # Keep the designed tree as it stands through the repairs
@@ -222,8 +223,10 @@ load_constraints
 estimate_parasitics -placement
 report_clock_arrival tree
 
-# Repair setup at SS and hold at FF, keeping a little of each in hand
-repair_timing -setup -setup_margin 10
+# Repair setup at SS and hold at FF, keeping a little of each in hand.
+# Setup repair keeps each cell's threshold flavour: with swaps it took
+# SLVT from 19% to 29% of the cells, over the specification's 28%.
+repair_timing -setup -setup_margin 10 -skip_vt_swap
 allow_hold_cells
 repair_timing -hold -hold_margin 10
 detailed_placement

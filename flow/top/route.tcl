@@ -11,12 +11,12 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_clock_arrival global_route
 
-# Move the top's branch back to the tiles' mean arrival, which the routed
-# H-tree has moved, repair what the routed wires cost, then route the
-# changed nets again
+# Move the tree and the top's branches back to their targets, which the
+# routed H-tree has moved, repair what the routed wires cost, then route
+# the changed nets again
 global_route -start_incremental
-delay_top_branch {estimate_parasitics -global_routing}
-repair_timing -setup -setup_margin 5
+delay_branches {estimate_parasitics -global_routing} 0
+repair_timing -setup -setup_margin 5 -skip_vt_swap
 allow_hold_cells
 repair_timing -hold -hold_margin 15
 detailed_placement
@@ -34,6 +34,7 @@ detailed_route {*}$route_layers -output_drc $report_dir/route_drc.rpt
 # changes again. Slew keeps a tenth of its limit in hand, because sign-off
 # reads long and detoured wires slower than the layout's timer does.
 repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 5 \
+  -repair_args {-skip_vt_swap} \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -design_args {-slew_margin 10} \
   -route_args $route_layers

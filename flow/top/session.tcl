@@ -245,21 +245,57 @@ proc tile_flop_arrival {} {
   expr {$mean + $inside}
 }
 
-# Mean clock arrival at the top's own flops at SS
-proc top_flop_arrival {} {
-  set flops [dict get [::clock_arrival::sinks clk] SS]
-  expr {[tcl::mathop::+ {*}[dict values $flops]] / [dict size $flops]}
+# The branch that clocks a pin: the name of the first tap buffer met on
+# the way up the clock network, through buffers and clock gates
+proc clock_branch_of {iterm} {
+  for {set step 0} {$step < 40} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return none }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return none }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name eq "clock_tap_buffer"} { return $name }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return none }
+  }
+  return none
 }
 
-# Delay buffers of the top's branch, in order from the branch buffer.
-# Each new one goes in just ahead of the tap, whose net keeps its name.
-proc delay_buffers {} {
+# Mean clock arrival at SS of the top's flops, clock gates and SRAMs behind
+# one tap buffer
+proc branch_arrival {tap} {
+  set block [ord::get_db_block]
+  set times {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] SS] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} { error "no instance for clock pin $name" }
+    if {[clock_branch_of [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq $tap} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} { error "no flops behind $tap" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Delay buffers of a branch, in order from its driver. Each new one goes
+# in just ahead of the tap, whose net keeps its name.
+proc delay_buffers {driver prefix} {
   set found {}
-  set net [[[[ord::get_db_block] findInst clock_branch_buffer] findITerm Y] getNet]
+  set net [[[[ord::get_db_block] findInst $driver] findITerm Y] getNet]
   while {1} {
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match clock_delay* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [string match ${prefix}* [[$iterm getInst] getName]]} {
         set next [$iterm getInst]
       }
     }
@@ -271,51 +307,99 @@ proc delay_buffers {} {
   }
 }
 
-# Move the branch of the top's own flops, clock gates and SRAMs to the
-# tiles' mean arrival at SS, by adding delay buffers ahead of the tap or
-# taking out the first after the branch buffer. Each one moves the whole
-# branch by its delay. They are LVT like the tiles' own trees, so that the
-# branch keeps step with the tiles at the fast corner too. The estimate
-# command is the stage's own.
-proc delay_top_branch {estimate} {
+# Move a branch of the designed tree by delay buffers between its driver
+# and its tap, until the arrival that the measure command returns (at SS,
+# midway between early and late) is at the target. Buffers go in ahead of
+# the tap or come out after the driver, then the last one takes the size
+# and flavour that come nearest, in steps of a few ps. They are LVT and
+# RVT like the tiles' own trees, so that the branch keeps step with the
+# tiles at the fast corner too. The estimate command is the stage's own.
+set delay_cells {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+}
+proc delay_branch {label driver tap net prefix measure target estimate} {
   set block [ord::get_db_block]
-  set tap [get_pins clock_tap_buffer/A]
-  set start [[$block findInst clock_branch_buffer] getLocation]
-  set end [[$block findInst clock_tap_buffer] getLocation]
-  set wanted [expr {[clock_arrival $tap SS] + [tile_flop_arrival] - [top_flop_arrival]}]
-  puts [format "Top branch: tap at %.1f ps, wanted at %.1f ps" [clock_arrival $tap SS] $wanted]
-  set held [concat [list [$block findInst clock_branch_buffer] [$block findInst clock_tap_buffer]] [delay_buffers]]
-  foreach inst $held {
+  set tap_pin [get_pins $tap/A]
+  set start [[$block findInst $driver] getLocation]
+  set end [[$block findInst $tap] getLocation]
+  set wanted [expr {[clock_arrival $tap_pin SS] + $target - [eval $measure]}]
+  puts [format "%s: tap at %.1f ps, wanted at %.1f ps for a target of %.1f ps" $label [clock_arrival $tap_pin SS] $wanted $target]
+  foreach inst [concat [list [$block findInst $driver] [$block findInst $tap]] [delay_buffers $driver $prefix]] {
     unset_dont_touch [get_cells [$inst getName]]
   }
   set step 30.0
-  while {[clock_arrival $tap SS] < $wanted - $step / 2 && [llength [delay_buffers]] < 40} {
-    set before [clock_arrival $tap SS]
-    set share [expr {([llength [delay_buffers]] + 1) / 41.0}]
+  while {[clock_arrival $tap_pin SS] < $wanted - $step / 2 && [llength [delay_buffers $driver $prefix]] < 40} {
+    set before [clock_arrival $tap_pin SS]
+    set share [expr {([llength [delay_buffers $driver $prefix]] + 1) / 41.0}]
     set x [expr {([lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $share) / 1000.0 + 1.0}]
     set y [expr {([lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $share) / 1000.0}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net clock_branch -location [list $x $y] \
-      -buffer_name clock_delay -net_name clock_delay
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [list $x $y] \
+      -buffer_name $prefix -net_name $prefix
     eval $estimate
-    set step [expr {[clock_arrival $tap SS] - $before}]
+    set step [expr {[clock_arrival $tap_pin SS] - $before}]
   }
-  while {[clock_arrival $tap SS] > $wanted + $step / 2 && [llength [delay_buffers]] > 0} {
-    set before [clock_arrival $tap SS]
-    set buffer [lindex [delay_buffers] 0]
-    set branch [[$block findInst clock_branch_buffer] findITerm Y]
-    set input [$branch getNet]
-    set output [[$buffer findITerm Y] getNet]
+  while {[clock_arrival $tap_pin SS] > $wanted + $step / 2 && [llength [delay_buffers $driver $prefix]] > 0} {
+    set before [clock_arrival $tap_pin SS]
+    set buffer [lindex [delay_buffers $driver $prefix] 0]
+    set output [[$block findInst $driver] findITerm Y]
+    set input [$output getNet]
+    set next [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-    $branch disconnect
+    $output disconnect
     odb::dbNet_destroy $input
-    $branch connect $output
+    $output connect $next
     eval $estimate
-    set step [expr {$before - [clock_arrival $tap SS]}]
+    set step [expr {$before - [clock_arrival $tap_pin SS]}]
   }
-  puts [format "Top branch: %d delay buffers, tap at %.1f ps" [llength [delay_buffers]] [clock_arrival $tap SS]]
-  foreach inst [concat [list [$block findInst clock_branch_buffer] [$block findInst clock_tap_buffer]] [delay_buffers]] {
+
+  # Size the last buffer to the nearest arrival
+  set buffers [delay_buffers $driver $prefix]
+  if {[llength $buffers] > 0} {
+    set last [lindex $buffers end]
+    set best [[$last getMaster] getName]
+    set best_gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
+    foreach cell $::delay_cells {
+      $last swapMaster [[ord::get_db] findMaster $cell]
+      eval $estimate
+      set gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
+      if {$gap < $best_gap} {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    eval $estimate
+  }
+  puts [format "%s: %d delay buffers, tap at %.1f ps, %.1f ps from the target" $label \
+    [llength [delay_buffers $driver $prefix]] [clock_arrival $tap_pin SS] [expr {[eval $measure] - $target}]]
+  foreach inst [concat [list [$block findInst $driver] [$block findInst $tap]] [delay_buffers $driver $prefix]] {
     set_dont_touch [get_cells [$inst getName]]
   }
+}
+
+# Target of the designed tree at SS, midway between early and late as the
+# layout's timer reads it after the tree. The tiles' flops aim at 500 ps,
+# later than the tree needs, so that the port registers, which stand with
+# the top's flops at the tiles' mean, come nearer the neighbours' 590 ps
+# (design review R13) while the latest flop stays under the 590 ps limit.
+# A branch of their own 35 ps later (run top-route-6) cost setup at the
+# inputs: the hold padding that the port budgets then need at FF grows
+# about three times at SS.
+set tile_flop_target 500.0
+
+# Place the whole tree on its target once the tree is built, then the
+# top's branch on the tiles' mean. After global routing only the branch
+# is placed again, on the tiles' mean as it reads then: the root's step
+# is too coarse to follow the estimates.
+proc delay_branches {estimate {root 1}} {
+  if {$root} {
+    delay_branch "Root" clock_root_buffer clock_trunk_buffer clock_root clock_root_delay \
+      tile_flop_arrival $::tile_flop_target $estimate
+  }
+  delay_branch "Top branch" clock_branch_buffer clock_tap_buffer clock_branch clock_delay \
+    {branch_arrival clock_tap_buffer} [tile_flop_arrival] $estimate
 }
 
 # Let hold repair use the delay cells, which the bar on fractional
