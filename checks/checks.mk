@@ -8,10 +8,10 @@ CHECK_TILE_NETLIST ?= build/sma_tile/final.v
 CHECK_TOP_NETLIST ?= build/sma_top/final.v
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top reset-x vt-mix clock-tree clock-tree-tile
-.PHONY: flat-timing outline
-.PHONY: scan-shift-fault reset-x-fault vt-mix-fault clock-tree-fault flat-timing-fault outline-fault
+.PHONY: flat-timing outline port-timing
+.PHONY: scan-shift-fault reset-x-fault vt-mix-fault clock-tree-fault flat-timing-fault outline-fault port-timing-fault
 
-own-checks: scan-shift reset-x vt-mix clock-tree flat-timing outline
+own-checks: scan-shift reset-x vt-mix clock-tree flat-timing outline port-timing
 
 # Run a check on a fault planted in a copy of its input, and pass only when
 # the check fails on that fault: every quoted pattern must match a line of
@@ -85,6 +85,20 @@ clock-tree-fault:
 	  --net-pattern 'clknet_leaf_\d+_clk' --factor 40 --output $(CHECKS_FAULTS)/clock_tree/run/parasitics/SS.spef
 	$(call expect_failure,TILE_SIGNOFF=$(CHECKS_FAULTS)/clock_tree/run CORNERS=SS WORK=$(CHECKS_FAULTS)/clock_tree/check \
 	  bash checks/clock_tree.sh sma_tile,'^FAIL  skew SS:',$(CHECKS_FAULTS)/clock_tree/check.log)
+
+# Stream ports of the top against the neighbours' clock, at SS and FF
+port-timing:
+	TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) bash checks/port_timing.sh
+
+# The fault gives one activation input net forty times its capacitance
+port-timing-fault:
+	rm -rf $(CHECKS_FAULTS)/port_timing
+	mkdir -p $(CHECKS_FAULTS)/port_timing/run/layout $(CHECKS_FAULTS)/port_timing/run/parasitics
+	cp $(TOP_SIGNOFF_RUN)/layout/final.v $(CHECKS_FAULTS)/port_timing/run/layout/
+	python3 checks/plant_fault.py scale-capacitance --spef $(TOP_SIGNOFF_RUN)/parasitics/SS.spef \
+	  --net 'a_data[279]' --factor 40 --output $(CHECKS_FAULTS)/port_timing/run/parasitics/SS.spef
+	$(call expect_failure,TOP_SIGNOFF=$(CHECKS_FAULTS)/port_timing/run WORK=$(CHECKS_FAULTS)/port_timing/check \
+	  bash checks/port_timing.sh,'^FAIL  setup inputs SS:',$(CHECKS_FAULTS)/port_timing/check.log)
 
 # Setup and hold of the top with its tiles, both modes, both corners
 flat-timing:

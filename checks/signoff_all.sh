@@ -1,37 +1,63 @@
 #!/usr/bin/env bash
-# Every level to GDS, signed off, then the project's own checks
+# Every level to GDS, signed off, then the project's own checks. Steps
+# that do not depend on each other run side by side, each with its own log.
 
 set -u
 cd "$(dirname "$0")/.."
+logs=build/signoff_all
+rm -rf "$logs"
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
 
-# Run one step and judge it by its exit status
-step() {
+# Run one step in the background, its output in its own log; its verdict
+# is its exit status, written beside the log
+start() {
   local name=$1
   shift
-  echo "=== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "PASS  $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name"
-  fi
+  echo "=== $name: $* (log in $logs/$name.log)"
+  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status" ) &
 }
 
-# Build the tile and sign it off before the top, which reads its views
-step tile-layout make tile-final tile-views
-step tile-signoff signoff run signoff/sma_tile.toml --out build/signoff/sma_tile
-step top-layout make top-final top-gds
-step top-signoff signoff run signoff/sma_top.toml --out build/signoff/sma_top
+# Wait for the steps started so far and judge each
+finish_steps() {
+  wait
+  local name
+  for name in "$@"; do
+    local status
+    status=$(cat "$logs/$name.status" 2> /dev/null || echo missing)
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      echo "PASS  $name"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name (exit status $status), last lines of $logs/$name.log:"
+      tail -n 5 "$logs/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
 
-# Own checks of what the sign-off command does not measure
-for check in scan-shift reset-x vt-mix clock-tree flat-timing outline; do
-  step "$check" make "$check"
+# The tile first, since the top reads its views; then the tile's sign-off
+# beside the top's layout, and the top's sign-off after both
+start tile-layout make tile-final tile-views
+finish_steps tile-layout
+start tile-signoff signoff run signoff/sma_tile.toml --out build/signoff/sma_tile
+start top-layout make top-final top-gds views
+finish_steps tile-signoff top-layout
+start top-signoff signoff run signoff/sma_top.toml --out build/signoff/sma_top
+finish_steps top-signoff
+
+# Own checks of what the sign-off command does not measure: the short ones
+# one after another, the two flat timer checks side by side
+for check in scan-shift reset-x vt-mix outline port-timing; do
+  start "$check" make "$check"
+  finish_steps "$check"
 done
+start clock-tree make clock-tree
+start flat-timing make flat-timing
+finish_steps clock-tree flat-timing
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
