@@ -5,6 +5,10 @@
 set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff_all
+# With RECORD=1 the sign-off runs write their figures to runs/signoff.csv,
+# which the record check then holds later runs to
+record=()
+[ "${RECORD:-0}" = 1 ] && record=(--record)
 rm -rf "$logs"
 mkdir -p "$logs"
 passed=0
@@ -43,10 +47,10 @@ finish_steps() {
 # beside the top's layout, and the top's sign-off after both
 start tile-layout make tile-final tile-views
 finish_steps tile-layout
-start tile-signoff signoff run signoff/sma_tile.toml --out build/signoff/sma_tile
+start tile-signoff signoff run signoff/sma_tile.toml --out build/signoff/sma_tile "${record[@]}"
 start top-layout make top-final top-gds views
 finish_steps tile-signoff top-layout
-start top-signoff signoff run signoff/sma_top.toml --out build/signoff/sma_top
+start top-signoff signoff run signoff/sma_top.toml --out build/signoff/sma_top "${record[@]}"
 finish_steps top-signoff
 
 # Own checks of what the sign-off command does not measure: the short ones

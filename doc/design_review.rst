@@ -127,5 +127,8 @@ are described in the specification, section Sign-off and verification.
      - The port registers get a target arrival of 560 to 590 ps at SS, and
        port setup and hold are also checked against an external clock at the
        neighbours' latency in both corners.
-     - port arrival check after the clock tree, open until the clock tree
-       exists
+     - own checks ``make clock-tree`` (the window, flat across the
+       hierarchy) and ``make port-timing`` (the external clock in both
+       corners); the tree is delayed as a whole towards the window (runs
+       top-route-6 to top-route-9 in runs/); open while either fails, with
+       its figure in the pending file

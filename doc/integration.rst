@@ -16,8 +16,9 @@ Clock and reset
 
 The block has one clock, ``clk``, at 1.125 GHz (889 ps), and no asynchronous
 domain. The clock tree of the block is built so that every flop sees the clock
-at most 590 ps after the ``clk`` pin at SS, and the port registers see it
-between 560 and 590 ps. You must balance the flops of the second engine and of
+at most 590 ps after the ``clk`` pin at SS, and it aims the port registers at
+560 to 590 ps (see the README for the figures reached and what is still
+open). You must balance the flops of the second engine and of
 the shared buffer that face the ports to 590 ps at SS. At FF the block assumes
 that your tree scales with the corner as its own does, and it checks port hold
 against 590 ps scaled by the FF to SS ratio of its port registers. If your FF

@@ -400,6 +400,17 @@ separate balanced branch feeds the flops and SRAMs of the top, which are delayed
 to the mean arrival of the tiles. The port registers have a target of their own,
 given under Port register arrival.
 
+To bring the port registers near that target, delay buffers between the root
+buffer and the trunk move the whole tree later, and the branch of the top is
+delayed to 10 ps after the tiles' mean rather than onto it. The tile clock pins
+then see the clock later than the 280 ps of the split above: the delay uses the
+30 ps of balancing and part of the tiles' own share, which the tile tree does
+not need, while the latest flop stays under the 590 ps cap. A branch of its own
+for the port registers, later than the rest of the top, was tried and dropped:
+a port register that stands later than the mean arrival needs more hold
+padding at its input at FF, which costs about three times as much setup at
+SS.
+
 Port timing
 -----------
 
@@ -451,8 +462,12 @@ Port setup and hold are also checked against an external clock at the latency
 of the neighbours, in both corners, with the budgets above. That latency is
 590 ps at SS. At FF it is the FF arrival of the port registers scaled by 590 ps
 over their SS arrival, on the assumption that the trees of the neighbours scale
-with the corner like this one. The arrival exists only once the clock tree is
-built, so the target and this check stay open in the layout until then.
+with the corner like this one. The own checks ``make clock-tree`` (the window,
+flat across the hierarchy) and ``make port-timing`` (the external clock) measure
+both on the routed layout. The window is narrow against the spread of the
+top's own tree (about 34 ps late-derated) and the cap: the layout aims the
+port registers at its middle, and both checks are listed in the pending file
+until they pass.
 
 Tile port budgets
 -----------------

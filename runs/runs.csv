@@ -30,3 +30,6 @@ top-signoff-2,2026-12-20,c5006e1,sma_top,sign-off,17.6,0.0,12.1,0,0,57401,8480,w
 tile-final-3,2026-12-20,a56e63d,sma_tile,final,29.6,0.0,2.8,0,,21977,4029,core sized for 50% after the scan swap (was 51%): die 105.624 by 71.280 um; routed core 56.33% full; sign-off slack run: setup +29.6 ps at SS and hold +2.8 ps at FF; see tile-final-3.rst
 tile-final-4,2026-12-20,uncommitted,sma_tile,final,26.2,0.0,5.2,0,,22108,4042,hold margin of 10 ps at the tree and after global route (was 5); routed core 56.52% full; sign-off slack run: setup +26.2 ps at SS and hold +5.2 ps at FF; Vt SLVT 7.3% RVT 76.8%; see tile-final-3.rst
 top-route-6,2026-12-20,uncommitted,sma_top,final,-17.3,-1929.4,13.3,0,,67785,,root delay buffer (tiles' flops at 506 ps at the tree) and the 926 port registers on a branch of their own 35 ps after the tiles' mean; setup repair without threshold swaps (SLVT 19.9%); setup missed at the activation inputs behind hold padding; not signed off; see top-route-6.rst
+top-route-7,2026-12-20,89eecac,sma_top,final,31.8,0.0,13.3,0,,65125,,root delay (tiles' flops at 505 ps at the tree) and the top at the tiles' mean; flat: latest flop 552.3 ps; skew 35.3 ps at SS; port registers 523.6 to 545.2 ps (all under 560); port timing against the neighbours: input setup -30.0 ps at SS; the rest passes; SLVT 20.7%
+top-route-8,2026-12-20,uncommitted,sma_top,final,23.1,0.0,9.1,0,,64701,,tiles' flops at 539 ps at the tree and the top 10 ps after them; flat: latest flop 585.1 ps; skew 33.2 ps at SS and 38.5 ps at FF; port registers 557.7 to 581.2 ps (21 of 926 under 560); port timing: input setup -4.9 ps at SS; the rest passes; SLVT 20.7%
+top-route-9,2026-12-20,uncommitted,sma_top,final,16.1,0.0,12.5,0,,65041,,tiles' flops aimed at 538 ps with each root buffer sized; the top's latest flop at 592.3 ps late-derated in the layout's extracted timing: over the 590 ps limit; targets lowered to 532 ps and 6 ps

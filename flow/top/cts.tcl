@@ -191,18 +191,17 @@ foreach inst [$block getInsts] {
 }
 puts "Building trees on [llength $gated] gated nets, then on [$top_net getName]"
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree builder's options for slew, skew and balancing come from the
+# tools (tools/README.rst).
 clock_tree_synthesis \
   -clk_nets $gated \
   -buf_list $tree_cells \
-  -max_slew 55 \
-  -no_tree_balance
+  {*}$::env(TOP_GATED_TREE_OPTIONS)
 clock_tree_synthesis \
   -clk_nets [$top_net getName] \
   -buf_list $tree_cells \
   -root_buf BUFx16f_ASAP7_75t_L \
-  -max_slew 55 \
-  -max_skew 30 \
-  -no_tree_balance
+  {*}$::env(TOP_TREE_OPTIONS)
 report_cts -out_file $report_dir/cts.rpt
 set clock_tree_built 1
 set_propagated_clock [all_clocks]

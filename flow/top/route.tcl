@@ -31,12 +31,9 @@ set route_layers {-bottom_routing_layer M2 -top_routing_layer M7}
 detailed_route {*}$route_layers -output_drc $report_dir/route_drc.rpt
 
 # Repair on the extracted routes what detailed routing cost, and route the
-# changes again. Slew keeps a tenth of its limit in hand, because sign-off
-# reads long and detoured wires slower than the layout's timer does.
-repair_routed_timing -rounds 1 -setup_margin 0 -hold_margin 5 \
-  -repair_args {-skip_vt_swap} \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -design_args {-slew_margin 10} \
-  -route_args $route_layers
+# changes again, by the hook that the tools give (tools/README.rst). Slew
+# keeps a tenth of its limit in hand, because sign-off reads long and
+# detoured wires slower than the layout's timer does.
+source $::env(ROUTED_REPAIR_HOOK)
 
 save_stage route

@@ -310,8 +310,8 @@ proc delay_buffers {driver prefix} {
 # Move a branch of the designed tree by delay buffers between its driver
 # and its tap, until the arrival that the measure command returns (at SS,
 # midway between early and late) is at the target. Buffers go in ahead of
-# the tap or come out after the driver, then the last one takes the size
-# and flavour that come nearest, in steps of a few ps. They are LVT and
+# the tap or come out after the driver, then each one in turn takes the
+# size and flavour that come nearest, in steps of a few ps. They are LVT and
 # RVT like the tiles' own trees, so that the branch keeps step with the
 # tiles at the fast corner too. The estimate command is the stage's own.
 set delay_cells {
@@ -354,23 +354,29 @@ proc delay_branch {label driver tap net prefix measure target estimate} {
     set step [expr {$before - [clock_arrival $tap_pin SS]}]
   }
 
-  # Size the last buffer to the nearest arrival
-  set buffers [delay_buffers $driver $prefix]
-  if {[llength $buffers] > 0} {
-    set last [lindex $buffers end]
-    set best [[$last getMaster] getName]
-    set best_gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
-    foreach cell $::delay_cells {
-      $last swapMaster [[ord::get_db] findMaster $cell]
-      eval $estimate
-      set gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
-      if {$gap < $best_gap} {
-        set best $cell
-        set best_gap $gap
+  # Size each buffer in turn, the last first, to the nearest arrival. The
+  # measure moves a little more than the tap, since the tiles' own delay
+  # follows the slew at their pins, so the wanted arrival is taken again
+  # from it and the sizes chosen once more, up to three times.
+  for {set round 0} {$round < 3} {incr round} {
+    foreach buffer [lreverse [delay_buffers $driver $prefix]] {
+      set best [[$buffer getMaster] getName]
+      set best_gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
+      foreach cell $::delay_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        eval $estimate
+        set gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
+        if {$gap < $best_gap} {
+          set best $cell
+          set best_gap $gap
+        }
       }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      eval $estimate
     }
-    $last swapMaster [[ord::get_db] findMaster $best]
-    eval $estimate
+    set miss [expr {[eval $measure] - $target}]
+    if {abs($miss) <= 3.0 || [llength [delay_buffers $driver $prefix]] == 0} break
+    set wanted [expr {[clock_arrival $tap_pin SS] - $miss}]
   }
   puts [format "%s: %d delay buffers, tap at %.1f ps, %.1f ps from the target" $label \
     [llength [delay_buffers $driver $prefix]] [clock_arrival $tap_pin SS] [expr {[eval $measure] - $target}]]
@@ -379,27 +385,37 @@ proc delay_branch {label driver tap net prefix measure target estimate} {
   }
 }
 
-# Target of the designed tree at SS, midway between early and late as the
-# layout's timer reads it after the tree. The tiles' flops aim at 500 ps,
-# later than the tree needs, so that the port registers, which stand with
-# the top's flops at the tiles' mean, come nearer the neighbours' 590 ps
-# (design review R13) while the latest flop stays under the 590 ps limit.
-# A branch of their own 35 ps later (run top-route-6) cost setup at the
-# inputs: the hold padding that the port budgets then need at FF grows
-# about three times at SS.
-set tile_flop_target 500.0
+# Targets of the designed tree at SS, midway between early and late as
+# the layout's timer reads them after the tree. The whole tree is later
+# than it needs to be, so that the port registers, which stand with the
+# top's flops, come near the 560 to 590 ps at which the neighbours are
+# balanced (design review R13), while the latest flop stays under the
+# 590 ps limit. The tiles' flops aim at 535 ps and the top's 8 ps after
+# them. Run top-route-8 (the tiles' flops at 539 ps at the tree, the top
+# 10 ps after them) put the port registers at 558 to 581 ps late-derated,
+# 21 of 926 under 560 ps, and the latest flop at 585 ps; run top-route-9
+# (538 ps, 10 ps) put the latest flop of the top at 592 ps, and run
+# top-route-10 (532 ps aimed, 542 ps reached, 6 ps) as late at global
+# route; the root now takes its sizes again until the tiles' flops are
+# within 3 ps of their target. A branch of the port
+# registers' own, 35 ps after the rest (run top-route-6), cost setup at
+# the inputs: the hold padding that the port budgets then need at FF
+# grows about three times at SS.
+set tile_flop_target 535.0
+set top_flop_offset 8.0
 
 # Place the whole tree on its target once the tree is built, then the
-# top's branch on the tiles' mean. After global routing only the branch
-# is placed again, on the tiles' mean as it reads then: the root's step
-# is too coarse to follow the estimates.
+# top's branch on the tiles' mean and its offset. After global routing
+# only the branch is placed again, against the tiles' mean as it reads
+# then: the global routes' estimate of the tree runs about 30 ps later
+# than the extracted one, which the root would follow.
 proc delay_branches {estimate {root 1}} {
   if {$root} {
     delay_branch "Root" clock_root_buffer clock_trunk_buffer clock_root clock_root_delay \
       tile_flop_arrival $::tile_flop_target $estimate
   }
   delay_branch "Top branch" clock_branch_buffer clock_tap_buffer clock_branch clock_delay \
-    {branch_arrival clock_tap_buffer} [tile_flop_arrival] $estimate
+    {branch_arrival clock_tap_buffer} [expr {[tile_flop_arrival] + $::top_flop_offset}] $estimate
 }
 
 # Let hold repair use the delay cells, which the bar on fractional
