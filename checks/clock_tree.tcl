@@ -4,17 +4,7 @@
 # checks/flat_session.tcl set in the environment. MODE is func.
 source [file dirname [info script]]/flat_session.tcl
 
-set passed 0
-set failed 0
-proc judge {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL  $name: $detail"
-  }
-}
+source [file dirname [info script]]/verdicts.tcl
 
 # Limits of the specification: the whole block, or a tile's own share
 if {$level eq "sma_top"} {

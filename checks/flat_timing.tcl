@@ -4,17 +4,7 @@
 # the inputs of checks/flat_session.tcl set in the environment
 source [file dirname [info script]]/flat_session.tcl
 
-set passed 0
-set failed 0
-proc judge {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL  $name: $detail"
-  }
-}
+source [file dirname [info script]]/verdicts.tcl
 
 # Describe a path end at once, because a later search frees it
 proc describe {path_end} {

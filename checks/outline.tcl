@@ -5,18 +5,7 @@
 set level $::env(LEVEL)
 set def_file $::env(DEF)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set passed 0
-set failed 0
-
-proc judge {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL  $name: $detail"
-  }
-}
+source [file dirname [info script]]/verdicts.tcl
 
 proc finish {} {
   puts "$::passed passed, $::failed failed"

@@ -13,8 +13,8 @@ def fail(message):
     sys.exit(1)
 
 
-def cut_chain(args):
-    # Find the middle flop of the chain
+def middle_flop(args):
+    # The middle flop of the chain, its place in it and the chain's length
     chain = None
     with open(args.chains) as handle:
         for line in handle:
@@ -23,7 +23,11 @@ def cut_chain(args):
                 chain = fields[2:]
     if not chain:
         fail(f"chain {args.chain} not in {args.chains}")
-    flop = chain[len(chain) // 2]
+    return chain[len(chain) // 2], len(chain) // 2 + 1, len(chain)
+
+
+def cut_chain(args):
+    flop, place, length = middle_flop(args)
 
     # Tie its scan input low in the copy of the netlist
     text = open(args.netlist).read()
@@ -37,20 +41,11 @@ def cut_chain(args):
     if count != 1:
         fail(f"flop {flop} has {count} SI connections")
     open(args.output, "w").write(text[:start] + instance + text[end:])
-    print(f"cut chain {args.chain} at flop {len(chain) // 2 + 1} of {len(chain)}: {flop}")
+    print(f"cut chain {args.chain} at flop {place} of {length}: {flop}")
 
 
 def cut_chain_def(args):
-    # Find the middle flop of the chain
-    chain = None
-    with open(args.chains) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields and not line.startswith("#") and fields[0] == str(args.chain):
-                chain = fields[2:]
-    if not chain:
-        fail(f"chain {args.chain} not in {args.chains}")
-    flop = chain[len(chain) // 2]
+    flop, place, length = middle_flop(args)
 
     # Take its scan input off its net in a copy of the DEF
     escaped = flop.replace("[", "\\[").replace("]", "\\]")
@@ -59,7 +54,7 @@ def cut_chain_def(args):
     if text.count(pin) != 1:
         fail(f"flop {flop} has {text.count(pin)} SI connections in {args.def_file}")
     open(args.output, "w").write(text.replace(pin, ""))
-    print(f"cut chain {args.chain} at flop {len(chain) // 2 + 1} of {len(chain)}: {flop}")
+    print(f"cut chain {args.chain} at flop {place} of {length}: {flop}")
 
 
 def keep_unknown(args):

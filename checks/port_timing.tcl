@@ -17,17 +17,7 @@
 fconfigure stdout -buffering line
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set neighbours_ss 590.0
-set passed 0
-set failed 0
-proc judge {ok name detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS  $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL  $name: $detail"
-  }
-}
+source [file dirname [info script]]/verdicts.tcl
 proc stop {item detail} {
   judge 0 $item $detail
   puts "$::passed passed, $::failed failed"
