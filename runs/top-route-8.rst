@@ -22,25 +22,24 @@ timer's own late-derated figure, which came within 2 ps of the flat one.
 Results
 -------
 
-===========  ==========  ======  =========  =============  ==============  ==============
-Run          Tiles' aim  Top     Latest     Port regs      Port timing     Flow setup /
-             at tree     offset  flop       (SS, late)     worst           hold
-===========  ==========  ======  =========  =============  ==============  ==============
-top-route-5  none        0 ps    530.5 ps   481 to 500 ps  -57.7 ps input  sign-off +17.6
-                                                           setup, -4.2 ps  / +12.1 ps
-                                                           output hold FF
-top-route-7  500 ps      0 ps    552.3 ps   524 to 545 ps  -30.0 ps input  +31.8 / +13.3
-                                                           setup
-top-route-8  528 ps      10 ps   585.1 ps   558 to 581 ps  -4.9 ps input   +23.1 / +9.1
-             (539                           (21 under      setup
-             reached)                       560)
-top-route-9  538 ps      10 ps   592.3 ps   not measured   not measured    +16.1 / +12.5
-top-route-11 535 ps      8 ps    582.6 ps   not measured   -14.2 ps input  +18.0 / +11.5
-                                                           setup
-release      as          as      606.8 ps   560.4 to       -2.7 ps input   sign-off +16.2
-(top-signoff top-route-11                   583.0 ps       setup           / +11.0
--3)
-===========  ==========  ======  =========  =============  ==============  ==============
+=============  ==========  ======  =========  =============  ==============  ==============
+Run            Tiles' aim  Top     Latest     Port regs      Port timing     Flow setup /
+               at tree     offset  flop       (SS, late)     worst           hold
+=============  ==========  ======  =========  =============  ==============  ==============
+top-route-5    none        0 ps    530.5 ps   481 to 500 ps  -57.7 ps input  sign-off +17.6
+                                                             setup, -4.2 ps  / +12.1 ps
+                                                             output hold FF
+top-route-7    500 ps      0 ps    552.3 ps   524 to 545 ps  -30.0 ps input  +31.8 / +13.3
+                                                             setup
+top-route-8    528 ps      10 ps   585.1 ps   558 to 581 ps  -4.9 ps input   +23.1 / +9.1
+               (539                           (21 under      setup
+               reached)                       560)
+top-route-9    538 ps      10 ps   592.3 ps   not measured   not measured    +16.1 / +12.5
+top-route-11   535 ps      8 ps    582.6 ps   not measured   -14.2 ps input  +18.0 / +11.5
+                                                             setup
+top-signoff-3  535 ps      8 ps    606.8 ps   560.4 to       -2.7 ps input   sign-off +16.2
+(release)                                     583.0 ps       setup           / +11.0
+=============  ==========  ======  =========  =============  ==============  ==============
 
 The port timing of top-route-5 was measured on its sign-off netlist and
 parasitics with the tile views of tile-final-4, since its own tile views
