@@ -90,15 +90,16 @@ clock-tree-fault:
 port-timing:
 	TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) bash checks/port_timing.sh
 
-# The fault gives one activation input net forty times its capacitance
+# The fault gives every net of the top ten times its capacitance; the
+# check must then fail on the outputs' setup, which passes on the layout
 port-timing-fault:
 	rm -rf $(CHECKS_FAULTS)/port_timing
 	mkdir -p $(CHECKS_FAULTS)/port_timing/run/layout $(CHECKS_FAULTS)/port_timing/run/parasitics
 	cp $(TOP_SIGNOFF_RUN)/layout/final.v $(CHECKS_FAULTS)/port_timing/run/layout/
 	python3 checks/plant_fault.py scale-capacitance --spef $(TOP_SIGNOFF_RUN)/parasitics/SS.spef \
-	  --net 'a_data[279]' --factor 40 --output $(CHECKS_FAULTS)/port_timing/run/parasitics/SS.spef
+	  --factor 10 --output $(CHECKS_FAULTS)/port_timing/run/parasitics/SS.spef
 	$(call expect_failure,TOP_SIGNOFF=$(CHECKS_FAULTS)/port_timing/run WORK=$(CHECKS_FAULTS)/port_timing/check \
-	  bash checks/port_timing.sh,'^FAIL  setup inputs SS:',$(CHECKS_FAULTS)/port_timing/check.log)
+	  bash checks/port_timing.sh,'^FAIL  setup outputs SS:',$(CHECKS_FAULTS)/port_timing/check.log)
 
 # Setup and hold of the top with its tiles, both modes, both corners
 flat-timing:

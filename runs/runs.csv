@@ -31,10 +31,10 @@ tile-final-3,2026-12-20,a56e63d,sma_tile,final,29.6,0.0,2.8,0,,21977,4029,core s
 tile-final-4,2026-12-20,uncommitted,sma_tile,final,26.2,0.0,5.2,0,,22108,4042,hold margin of 10 ps at the tree and after global route (was 5); routed core 56.52% full; sign-off slack run: setup +26.2 ps at SS and hold +5.2 ps at FF; Vt SLVT 7.3% RVT 76.8%; see tile-final-3.rst
 top-route-6,2026-12-20,uncommitted,sma_top,final,-17.3,-1929.4,13.3,0,,67785,,root delay buffer (tiles' flops at 506 ps at the tree) and the 926 port registers on a branch of their own 35 ps after the tiles' mean; setup repair without threshold swaps (SLVT 19.9%); setup missed at the activation inputs behind hold padding; not signed off; see top-route-6.rst
 top-route-7,2026-12-20,89eecac,sma_top,final,31.8,0.0,13.3,0,,65125,,root delay (tiles' flops at 505 ps at the tree) and the top at the tiles' mean; flat: latest flop 552.3 ps; skew 35.3 ps at SS; port registers 523.6 to 545.2 ps (all under 560); port timing against the neighbours: input setup -30.0 ps at SS; the rest passes; SLVT 20.7%
-top-route-8,2026-12-20,uncommitted,sma_top,final,23.1,0.0,9.1,0,,64701,,tiles' flops at 539 ps at the tree and the top 10 ps after them; flat: latest flop 585.1 ps; skew 33.2 ps at SS and 38.5 ps at FF; port registers 557.7 to 581.2 ps (21 of 926 under 560); port timing: input setup -4.9 ps at SS; the rest passes; SLVT 20.7%
+top-route-8,2026-12-20,uncommitted,sma_top,final,23.1,0.0,9.1,0,,64701,,tiles' flops at 539 ps at the tree and the top 10 ps after them; flat: latest flop 585.1 ps; skew 33.2 ps at SS and 38.5 ps at FF; port registers 557.7 to 581.2 ps (21 of 926 under 560); port timing: input setup -4.9 ps at SS; the rest passes; SLVT 20.7%; sign-off's slack, electrical and clock checks alone passed (setup +22.0 ps, hold +9.4 ps)
 top-route-9,2026-12-20,uncommitted,sma_top,final,16.1,0.0,12.5,0,,65041,,tiles' flops aimed at 538 ps with each root buffer sized; the top's latest flop at 592.3 ps late-derated in the layout's extracted timing: over the 590 ps limit; targets lowered to 532 ps and 6 ps
 top-route-10,2026-12-20,uncommitted,sma_top,global route,,,,0,,,,tiles' flops aimed at 532 ps but 542 ps reached (the root buffers sized once); as late as top-route-9 at global route; stopped; the root now sizes its buffers until within 3 ps
 top-route-11,2026-12-20,8cf6972,sma_top,final,18.0,0.0,11.5,0,,64723,,tiles' flops at 537 ps at the tree and the top 8 ps after them; latest top flop 581.8 ps late-derated in the layout's extracted timing; SLVT 20.8%; the settings of the release run; see top-route-8.rst
 tile-signoff-2,2026-12-21,8cf6972,sma_tile,sign-off,26.2,0.0,5.2,0,0,22108,4012,make signoff on a clean checkout (the release run): SIGNOFF PASS (26 checks); IR 0.36%; utilization 56.52%; layout identical to tile-final-4; see top-signoff-3.rst
 top-signoff-3,2026-12-21,8cf6972,sma_top,sign-off,16.2,0.0,11.0,0,0,64723,9328,make signoff on a clean checkout (the release run): SIGNOFF FAIL on ir alone (VSS 2.45% at the middle of the north edge; VDD 1.46%); 28 checks passed; layout identical to top-route-11; see top-signoff-3.rst
-top-route-12,2026-12-21,uncommitted,sma_top,final,1.4,0.0,12.0,0,,65267,,trial: M7 straps 0.864 um wide for 0.544 on the release settings; sign-off ir alone: VSS 2.23% (2.45% in top-signoff-3) at the middle of the north edge; flow setup +1.4 ps and latest top flop 594.7 ps; not kept
+top-route-12,2026-12-21,uncommitted,sma_top,final,1.4,0.0,12.0,0,,65267,,trial: M7 straps 0.864 um wide for 0.544 on the release settings; sign-off ir alone: VSS 2.23% (2.45% in top-signoff-3) at the middle of the north edge; flow setup +1.4 ps and latest top flop 594.7 ps; not kept; see top-route-12.rst
