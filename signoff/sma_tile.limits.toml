@@ -21,3 +21,14 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 57% of the core holds the tile's cells (56% to 57% here)
+[[goal]]
+figure = "die_area_um2"
+min = 7450
+max = 7600
+
+# A wider tile would push the top past its area bound
+[[goal]]
+figure = "width_um"
+max = 106.8

@@ -82,3 +82,8 @@ min = 100.0
 [[goal]]
 figure = "bench_dense_step_cycles"      # cycles for one step of 16 channels with every activation non-zero
 max = 32
+
+# Outline at RTL freeze: the tile array with its channels, the north band, aspect at most 1.2
+[[goal]]
+figure = "die_area_um2"
+max = 186000
