@@ -11,6 +11,7 @@ help:
 	@echo "make bench        build the testbench and run every test"
 	@echo "make tile         tile from synthesis to the placed database"
 	@echo "make top-place    top from synthesis to the placed database"
+	@echo "make vt-timing-report  Vt mix and timing of both routed databases"
 
 # Reference model and cases
 model:
@@ -27,6 +28,7 @@ bench:
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
+include flow/report.mk
 
 .PHONY: cases-unchanged tile-equivalence tile-floorplan-check top-floorplan-check floorplan-check-fault
 

@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+"""Vt mix and timing report."""
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+import textwrap
+
+LEVELS = ("sma_tile", "sma_top")
+CORNERS = ("SS", "FF")
+MODES = ("func", "shift")
+CELL_KINDS = ("SLVT", "LVT", "RVT", "taps", "fill", "decap", "macros")
+CHECKS = ("setup", "hold")
+
+
+class ReportError(Exception):
+    pass
+
+
+# Read one session's figures, refusing any line it does not know
+def read_session(path):
+    figures = {"cells": {}}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        key = fields[0]
+        try:
+            if key in ("database", "parasitics") and len(fields) == 4:
+                figures[key] = (fields[1], int(fields[2]), int(fields[3]))
+            elif key == "cells" and len(fields) == 3 and fields[1] in CELL_KINDS:
+                figures["cells"][fields[1]] = int(fields[2])
+            elif key == "endpoints" and len(fields) == 2:
+                figures[key] = int(fields[1])
+            elif key in CHECKS and len(fields) == 5:
+                figures[key] = (float(fields[1]), int(fields[2]), fields[3], fields[4])
+            elif key == "end" and len(fields) == 1 and number == len(lines):
+                figures[key] = True
+            else:
+                raise ValueError
+        except ValueError:
+            raise ReportError(f"unparsed line {number} of {path}: {line[:100]}")
+    missing = [key for key in ("database", "parasitics", "endpoints", "end") + CHECKS if key not in figures]
+    missing += [f"cells {kind}" for kind in CELL_KINDS if kind not in figures["cells"]]
+    if missing:
+        raise ReportError(f"{path} lacks {', '.join(missing)}")
+    return figures
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Name the commit, and say whether files other than the build and this
+# report differ from it
+def read_commit(output):
+    try:
+        commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise ReportError(f"cannot read the git commit: {error}")
+    changed = [line[3:] for line in status.splitlines()
+               if line[3:] != os.path.relpath(output) and not line[3:].startswith("build")]
+    return commit, changed
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def share(count, total):
+    return f"{count:,} ({100.0 * count / total:.2f}%)"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", required=True)
+    parser.add_argument("sessions", nargs="+", help="LEVEL.CORNER.MODE.tsv of each session")
+    arguments = parser.parse_args()
+
+    # Read every session, each level at both corners in both modes
+    sessions = {}
+    for path in arguments.sessions:
+        name = os.path.basename(path)
+        parts = name.split(".")
+        if len(parts) != 4 or parts[0] not in LEVELS or parts[1] not in CORNERS or parts[2] not in MODES:
+            raise ReportError(f"{path} is not named LEVEL.CORNER.MODE.tsv")
+        print(f"reading {path}", flush=True)
+        if tuple(parts[:3]) in sessions:
+            raise ReportError(f"two sessions of {' '.join(parts[:3])}")
+        sessions[tuple(parts[:3])] = read_session(path)
+    for level in LEVELS:
+        for corner in CORNERS:
+            for mode in MODES:
+                if (level, corner, mode) not in sessions:
+                    raise ReportError(f"no session of {level} in {mode} at {corner}")
+
+    # Hold every session of a level to one database, as it stands now
+    inputs = []
+    mix = []
+    kept_out = []
+    endpoints = {}
+    for level in LEVELS:
+        own = [figures for (name, _, _), figures in sessions.items() if name == level]
+        for key in ("database", "parasitics", "cells"):
+            if any(figures[key] != own[0][key] for figures in own):
+                raise ReportError(f"the sessions of {level} read different {key}")
+        for key in ("database", "parasitics"):
+            path, size, mtime = own[0][key]
+            if not os.path.isfile(path):
+                raise ReportError(f"{path} is gone since it was read")
+            status = os.stat(path)
+            if (status.st_size, int(status.st_mtime)) != (size, mtime):
+                raise ReportError(f"{path} changed since it was read")
+            print(f"hashing {path}", flush=True)
+            inputs.append((level, f"``{path}``", f"{size:,}", sha256(path)))
+        counts = own[0]["cells"]
+        total = counts["SLVT"] + counts["LVT"] + counts["RVT"]
+        if total == 0:
+            raise ReportError(f"{level} has no standard cells to count")
+        mix.append((level, f"{total:,}", share(counts["SLVT"], total), share(counts["LVT"], total),
+                    share(counts["RVT"], total)))
+        kept_out.append((level, *(f"{counts[kind]:,}" for kind in ("taps", "fill", "decap", "macros"))))
+
+        # Compare the timed endpoints, since a session that times fewer has lost some
+        timed = {(corner, mode): sessions[(level, corner, mode)]["endpoints"] for corner in CORNERS for mode in MODES}
+        if len(set(timed.values())) != 1:
+            detail = ", ".join(f"{mode} at {corner} {count:,}" for (corner, mode), count in timed.items())
+            raise ReportError(f"{level} times different numbers of endpoints: {detail}")
+        endpoints[level] = timed[(CORNERS[0], MODES[0])]
+
+    commit, changed = read_commit(arguments.output)
+
+    # Write the report
+    def paragraph(words):
+        return textwrap.fill(words, width=78)
+
+    state = ""
+    if changed:
+        files = "file" if len(changed) == 1 else "files"
+        state = f", with {len(changed)} {files} changed ({', '.join(changed[:5])})"
+    title = "Vt mix and timing of the routed layouts"
+    text = [
+        title,
+        "=" * len(title),
+        "",
+        paragraph("These figures are read from the final routed database of each level by the make "
+                  f"target ``vt-timing-report`` at commit {commit}{state}. The tile is counted and timed alone. The top "
+                  "is counted over its own cells and timed with the tiles and the metadata SRAMs as macros, each "
+                  "tile through its timing view of the corner. The SRAM has a typical view only, so the top's "
+                  "paths through it are estimates."),
+        "",
+        paragraph("Each corner is timed in a session of its own, with the parasitics that the layout extracted "
+                  "and the mode's constraints read after them, so that the port budgets count from the "
+                  "extracted mean clock arrival. Sign-off extracts its own parasitics, so its slacks differ "
+                  "from these."),
+        "",
+        table(("Level", "File", "Bytes", "SHA-256"), inputs),
+        "",
+        "Vt mix",
+        "------",
+        "",
+        "The shares are of the standard cells other than taps, fill and decap.",
+        "",
+        table(("Level", "Cells", "SLVT", "LVT", "RVT"), mix),
+        "",
+        "These are left out of the count:",
+        "",
+        table(("Level", "Taps", "Fill", "Decap", "Macros"), kept_out),
+        "",
+        "Timing",
+        "------",
+        "",
+        paragraph("Slack is the worst over all endpoints, in ps, and Missed counts the endpoints below 0. "
+                  f"Every session times the same endpoints in both modes, {endpoints['sma_tile']:,} in the "
+                  f"tile and {endpoints['sma_top']:,} in the top."),
+        "",
+    ]
+    for check in CHECKS:
+        rows = []
+        for level in LEVELS:
+            for mode in MODES:
+                for corner in CORNERS:
+                    slack, missed, start, end = sessions[(level, corner, mode)][check]
+                    rows.append((level, mode, corner, f"{slack:+,.1f}", f"{missed:,}", f"``{start}``", f"``{end}``"))
+        text += [check.capitalize(), "~" * len(check), "",
+                 table(("Level", "Mode", "Corner", "Slack", "Missed", "Startpoint", "Endpoint"), rows), ""]
+
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(text))
+    print(f"wrote {arguments.output}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (ReportError, OSError) as error:
+        print(f"ERROR  {error}")
+        sys.exit(1)
