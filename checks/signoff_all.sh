@@ -63,6 +63,10 @@ start clock-tree make clock-tree
 start flat-timing make flat-timing
 finish_steps clock-tree flat-timing
 
+# Vt mix and timing of both final databases, for the hand-off
+start vt-timing-report make vt-timing-report
+finish_steps vt-timing-report
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
