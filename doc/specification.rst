@@ -605,6 +605,61 @@ over standard cells other than taps, fill and decap in the routed database.
 Timing is closed first with LVT and SLVT cells, and cells with slack are then
 moved to RVT without new setup or hold violations at SS or FF.
 
+How the mix was reached
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No stage moves cells to RVT once timing is closed, and none ran. Synthesis
+already leans to RVT, and the mix stayed inside both limits at every later
+stage, so the planned move to RVT had nothing to do.
+
+Synthesis of both levels reads all three flavours at SS and bars none of them.
+It prices the leakier flavours higher, so it takes RVT unless a path needs a
+faster cell. The scan swap gives each scan flop the flavour of the flop it
+replaces. Every stage bars the fractional sizes, the flops without a scan
+twin, latches and every clock gate but ICGx1, and no stage bars a flavour.
+
+The layout stages may use any flavour for the cells they add or resize, with
+these exceptions:
+
+* The clock tree stage names LVT buffers alone, and the delay buffers that
+  move the top's branches are LVT or RVT.
+* Setup repair of the top keeps each cell's flavour after the clock tree,
+  after global routing and after detailed routing, because with flavour swaps
+  the repair after the tree took SLVT from 19.1% to 28.9% of the top's cells
+  (run top-route-6). Only its repair at placement, with ideal clocks, may
+  swap. Setup repair of the tile may move a cell to a faster flavour.
+* Hold repair may also use the fractional HB1 to HB4 delay cells. Every cell
+  that it added came out RVT (1,583 in the tile and 4,552 in the top).
+
+The clock tree stage still moves clock gates to faster flavours. All 979
+clock gates of the top went from RVT to SLVT, and the 907 of the tile to 853
+SLVT and 54 LVT. The trees behind the top's clock gates came out as 962 SLVT
+buffers. In the final databases the clock gates are 853 of the tile's 1,623
+SLVT cells, and the clock gates and their trees are 1,941 of the top's 13,434.
+
+The mix after each stage of the release run (runs tile-signoff-2 and
+top-signoff-3) is given below. The first four rows come from the flow's
+stage reports, and the last from the Vt mix and timing report.
+
+========================== ======== ======== ======== ======== ======== ========
+Stage                      Tile     Tile     Tile     Top      Top      Top
+                           cells    SLVT     RVT      cells    SLVT     RVT
+========================== ======== ======== ======== ======== ======== ========
+synthesis, scan flops in   18,310   6.2%     82.4%    21,391   15.3%    74.3%
+placement                  20,129   8.2%     75.0%    59,613   19.1%    65.7%
+clock tree and repair      21,600   8.2%     75.2%    62,269   21.3%    63.9%
+global routing and repair  22,108   7.3%     76.8%    64,723   20.8%    65.0%
+final routed database      22,108   7.34%    76.80%   64,723   20.76%   65.03%
+========================== ======== ======== ======== ======== ======== ========
+
+Neither final database has a setup or hold violation at SS or FF in either
+mode. You get the worst slack and its path for each level, mode and corner,
+with the layout's own extraction, from ``make vt-timing-report``. On the
+release run's databases its least slacks were setup +11.3 ps (top, SS) and
+hold +5.1 ps (tile, FF). Sign-off, with its own extraction, gave the tile
+setup +26.2 ps and hold +5.2 ps and the top setup +16.2 ps and hold
++11.0 ps.
+
 
 Sign-off and verification
 =========================
