@@ -69,9 +69,10 @@ check:
 
 # Small layout pictures for the README, drawn from the final DEFs
 .PHONY: pictures
-pictures: build/sma_tile/final.def build/sma_top/final.def
-	LEVEL=sma_tile QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/pictures.tcl
-	LEVEL=sma_top QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/pictures.tcl
+# The highlight groups and labels need the viewer, which runs without a display here.
+pictures: build/sma_tile/final.def build/sma_tile/views/sma_tile.lef build/sma_top/final.def
+	LEVEL=sma_tile QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit doc/pictures.tcl
+	LEVEL=sma_top QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit doc/pictures.tcl
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks. Its failures are the next work.
