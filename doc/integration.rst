@@ -5,94 +5,193 @@ Bobbin-SMA integration notes
 Bobbin-SMA is delivered as one hard block, ``sma_top``, which contains sixteen
 instances of the hard tile ``sma_tile`` and two metadata SRAMs. The NPU carries
 two of these engines. You connect the weight buffer on the north edge, the
-shared buffer of the NPU on the west edge and the result consumer on the east
-edge. The ports and their behaviour are given in the Interface document, and the
-outline and its derivation in the specification, section Floorplan. The
-measured outline is in the README's results table.
+shared buffer of the NPU on the west edge, the result consumer on the east edge
+and the tester on the south edge. The ports and their behaviour are given in
+the Interface document, and the floorplan and its derivation in the
+specification, section Floorplan.
+
+Unless a table says otherwise, the figures below come from the release run, a
+``make signoff`` on a clean checkout of commit 8cf6972 (runs top-signoff-3 and
+tile-signoff-2, with the project's own checks on the same layouts). The block
+is not signed off yet, and the figures that miss their targets are marked.
 
 
-Clock and reset
-===============
+Outline and keep-outs
+=====================
 
-The block has one clock, ``clk``, at 1.125 GHz (889 ps), and no asynchronous
-domain. The clock tree of the block is built so that every flop sees the clock
-at most 590 ps after the ``clk`` pin at SS, and it aims the port registers at
-560 to 590 ps (see the README for the figures reached and what is still
-open). You must balance the flops of the second engine and of
-the shared buffer that face the ports to 590 ps at SS. At FF the block assumes
-that your tree scales with the corner as its own does, and it checks port hold
-against 590 ps scaled by the FF to SS ratio of its port registers. If your FF
-latency differs, give it to the owners of the block, because port hold depends
-on it.
+The block is a rectangle with its origin at the lower left corner. The sixteen
+tiles stand in a 4 by 4 array, and a band along the north edge holds the logic
+of the top and the two SRAMs.
 
-``rst_n`` is synchronous and active low. You must synchronize it to ``clk``
-before the pin, where it has the timing of the activation stream. A reset pulse
-of one cycle is enough. The ready outputs then stay low for the cycles that the
-Interface document gives in section Reset. There is nothing to
-sequence at power-up beyond the reset, but the first block must follow a chunk
-of metadata and a layer switch.
+===================== =============================== ===============
+Quantity              Value                           Run
+===================== =============================== ===============
+outline               466.992 by 390.960 um           own check
+width to height       1.194 (at most 1.2)             own check
+die area              182,575 um² (at most 186,000)   top-signoff-3
+tile                  105.624 by 71.280 um            tile-signoff-2
+channels              8.424 um between tile columns,  own check
+                      5.400 um between tile rows
+===================== =============================== ===============
 
+Place the block in R0, so that each pin group faces its neighbour. The pins
+lie on the routing tracks of the PDK counted from the lower left corner of the
+block (M4 and M5 at a pitch of 0.048 um, M6 at 0.064 um). To keep them on your
+own tracks, place the corner at a multiple of 0.048 um in x and of 0.192 um in
+y.
 
-Port timing
-===========
-
-The budgets are given in the specification, section Port timing. Each stream
-has an outside share of the cycle, which belongs to you, and it applies to both
-directions of the stream. For example, your weight buffer must deliver
-``w_data`` within 355 ps of its clock edge, and it has 355 ps for its own path
-from the ``w_ready`` pin to its flop.
-
-The block checks its ports against an external clock at 590 ps, so these shares
-hold when your flops are balanced as stated above. All stream outputs come
-straight from registers and all stream inputs go straight into registers, so
-there is no combinational path through the block. The block needs no hold from
-you beyond a minimum delay of 0 at its inputs.
+The LEF obstructs M1 to M7 over the whole outline, so you must route nothing
+over the block below M8. M8 and M9 above it carry the power grid of the SoC.
+The cell rows end 1.08 um inside the outline. Inside the block, each tile and
+each SRAM has a keep-out of 1.08 um without rows, and the channels between the
+tile columns hold no rows, only wires.
 
 
 Pins
 ====
 
-=========== ===============================================
-Edge        Ports
-=========== ===============================================
-north       ``w_valid``, ``w_ready``, ``w_type``,
-            ``w_data``, ``clk``, ``rst_n``
-west        ``a_valid``, ``a_ready``, ``a_data``
-east        ``r_valid``, ``r_ready``, ``r_data``
-south       ``scan_en``, ``scan_in``, ``scan_out``
-=========== ===============================================
+All signal pins are on the edges of the outline. The positions below are in
+microns from the lower left corner, along the edge, and the exact shapes are
+in the LEF.
 
-The weight pins sit at the middle of the north edge, close to the weight port
-of the block. The activation and result pins sit at the north ends of the west
-and east edges, beside the band of logic along the north edge. The pin counts
-and layers are given in the specification, section Top, and the exact pin
-positions are in the LEF.
+===== ====================================== ===== ============ ================
+Edge  Ports                                  Pins  Layers       Position
+===== ====================================== ===== ============ ================
+north ``w_valid``, ``w_ready``, ``w_type``,  134   M5           x 219.5 to 240.3
+      ``w_data``, ``clk``, ``rst_n``
+west  ``a_valid``, ``a_ready``, ``a_data``   578   M4 (330),    y 313.2 to 353.5
+                                                   M6 (248)
+east  ``r_valid``, ``r_ready``, ``r_data``   34    M4 (21),     y 313.2 to 323.0
+                                                   M6 (13)
+south ``scan_en``, ``scan_in``,              273   M5           x 10.7 to 456.1
+      ``scan_out``
+===== ====================================== ===== ============ ================
+
+The weight pins sit at the middle of the north edge, above the weight port of
+the block, with ``clk`` at x = 231.6 and ``rst_n`` at x = 235.4 among them. The
+activation and result pins sit at the north ends of the west and east edges,
+beside the band. On the south edge, ``scan_en`` and the top's own chains
+(bits 7 to 0) are at the middle, and the sixteen bits of each tile's chains lie
+under that tile's column. The power pins are described under Power.
 
 
-Power
+Clock
 =====
 
-The block uses M1 to M7, and its power pins are the VDD and VSS straps on M7.
-M8 and M9 above it belong to the power grid of the SoC. The supply enters the
-block where your M8 straps cross its M7 straps.
+The block has one clock, ``clk``, and no asynchronous domain. It runs at
+1.125 GHz (889 ps) in operation and at 100 MHz in scan shift. From a root
+buffer under the pin, a trunk runs down into the tile array and an H-tree
+reaches the sixteen tile clock pins. A separate balanced branch feeds the flops
+and SRAMs of the top, which hold every port register.
 
-The static IR drop of the block is at most 3% per rail, of which 2% is the grid
-of the top and 1% the grid inside a tile. Your grid on M8 and above is not part
-of this budget. The drop of the top is computed with the feed points that your
-grid gives, and the analysis assumes a pair of VDD and VSS straps on M8 every
-40 um over the whole block. The limit depends on that pitch. If your M8 straps
-are further apart, the feed points are fewer, the drop rises and the analysis
-must be run again with your pitch. Each metadata SRAM is counted at 6 mW, an
-estimate.
+Every flop must see the clock at most 590 ps after the ``clk`` pin at SS, late
+derate included, and the port registers are aimed at 560 to 590 ps. The table
+gives the clock arrival at the flops, measured flat across the hierarchy with
+sign-off's parasitics by the project's clock tree check on the release run.
+Each arrival is the late one, with the 5% OCV derate.
+
+========================= ================ ========================= =========================
+Figure                    Target           SS                        FF
+========================= ================ ========================= =========================
+latest flop               590 ps at SS     606.8 ps, missed          375.4 ps
+earliest flop                              554.9 ps                  317.0 ps
+port registers (926)      560 to 590 ps    560.4 to 583.0 ps,        318.1 to 337.7 ps,
+                          at SS            mean 571.8 ps             mean 330.2 ps
+skew across all flops     100 ps           51.9 ps                   58.4 ps
+========================= ================ ========================= =========================
+
+The latest flop lies in tile 4, and the flops of tiles 4 to 7, the second
+tile row from the north, see the clock about 25 ps later than those of the
+other tiles at SS. The tree was aimed with the layout's own extraction, which
+put the latest flop at 582.6 ps (run top-route-11). Sign-off's extraction of
+the same layout reads the clock later.
+
+Neighbours' clock
+-----------------
+
+You must balance the flops of the second engine and of the shared buffer that
+face the ports to 590 ps at SS. At FF the block assumes that your tree scales
+with the corner as its own does, and it checks port hold against 590 ps scaled
+by the FF to SS ratio of its port registers. If your FF latency differs, give it
+to the owners of the block, because port hold depends on it.
+
+
+Port timing
+===========
+
+Each stream has an outside share of the cycle, which belongs to you, and the
+share applies to both directions of the stream. The shares are given in the
+specification, section Port timing. For example, your weight buffer must
+deliver ``w_data`` within 355 ps of its clock edge, and it has 355 ps for its
+own path from the ``w_ready`` pin to its flop. The constraints drive every
+input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
+
+All stream outputs come straight from registers and all stream inputs go
+straight into registers, so there is no combinational path through the block.
+The block needs no hold from you beyond a minimum delay of 0 at its inputs.
+
+Sign-off counts the shares from the mean clock arrival at the port registers
+of the block. The project's port timing check times them once more against an
+ideal clock at the latency of your flops, which it takes as 590.0 ps at SS and
+341.8 ps at FF, as described under Neighbours' clock. The table gives the worst
+slack of each direction on the release run. There the port registers saw the
+clock at a mean of 532.9 ps at SS and 308.7 ps at FF, midway between early and
+late arrival.
+
+================ ================================= ===========
+Check            SS                                FF
+================ ================================= ===========
+input setup      -2.7 ps (``a_data[124]``), missed +172.0 ps
+input hold       +135.6 ps                         +72.0 ps
+output setup     +159.0 ps                         +287.0 ps
+output hold      +108.6 ps                         +42.9 ps
+================ ================================= ===========
+
+The activation inputs miss setup at SS behind the hold buffers that the port
+budgets need at FF.
+
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. You must synchronize it to ``clk``
+before the pin, where it has the timing of the activation stream. A reset pulse
+of one cycle is enough. ``w_ready`` and ``a_ready`` are low after every edge at
+which ``rst_n`` is sampled low, and they are high again after the fourth edge
+at which it is sampled high, so the first transfer can take place at the edge
+after that. ``r_valid`` stays low until the first result of a new block. The
+Interface document, section Reset, gives every edge.
+
+After reset the configuration registers hold their reset values and the
+metadata SRAMs keep their contents, which are undefined after power-up. There
+is nothing to sequence at power-up beyond the reset, but the first block must
+follow a chunk of metadata and a layer switch. The project's four-state reset
+check found no unknown value on the ready, valid and result ports after the
+reset edge on the release run (8 of 8 items pass).
 
 
 Scan
 ====
 
 The block has full scan with 136 chains, eight in the top and eight in each
-tile. Bits 7 to 0 of ``scan_in`` and ``scan_out`` belong to the top, and bits
-8k+15 to 8k+8 to tile k. The chain lengths are those of the scan-inserted
-netlists that are handed over.
+tile, with ICGx1 clock gates whose SE pin is ``scan_en``. Bit n of ``scan_in``
+and ``scan_out`` is chain n.
+
+============================ ========= ============== ==================
+Chains                       Level     Flops a chain  ``scan_out``
+============================ ========= ============== ==================
+0                            top       748            as shifted in
+1 to 7                       top       747            inverted
+8k+8 to 8k+11                tile k    677            inverted
+8k+12 to 8k+15               tile k    676            as shifted in
+============================ ========= ============== ==================
+
+The chains hold 92,569 flops, 5,977 in the top and 5,412 in each tile, so a
+full load takes 748 shift cycles. The ASAP7 scan flops have only an inverting
+output, so each flop inverts the bit it shifts, and a chain with an odd number
+of flops returns its pattern inverted. Your test patterns must allow for this.
+The scan shift simulation of the release run shifted data through all 136
+chains of the routed netlists with the lengths and inversions above.
 
 =========== ============= =========== ============================================
 Mode        ``scan_en``   Clock       Use
@@ -101,35 +200,61 @@ func        0             889 ps      operation, scan ports held static
 shift       1             10 ns       scan shift at 100 MHz
 =========== ============= =========== ============================================
 
-The port timing of both modes is given in the specification, section Port
-timing.
+In shift mode every port has 4 ns outside, and in functional mode the tester
+holds the scan ports with 200 ps outside. ``scan_en`` reaches the flops and
+clock gates through a buffer tree and is not registered, so you must hold it
+stable in each mode.
 
-``scan_en`` reaches the flops and clock gates through a buffer tree and is not
-registered, so you must hold it stable in each mode. The ASAP7 scan flops have
-only an inverting output, so each flop inverts the bit it shifts, and a pattern
-comes out of a chain with an odd number of flops inverted. Your test patterns
-must allow for this.
+
+Power
+=====
+
+The block uses M1 to M7, and its power pins are the VDD and VSS straps on M7.
+The supply enters where your M8 straps cross them.
+
+====== ===== ====== ========= ======== ========================== =================
+Net    Layer Straps Width     Pitch    First strap (x of centre)  Extent in y
+====== ===== ====== ========= ======== ========================== =================
+VDD    M7    39     0.544 um  11.88 um 12.020 um                  1.071 to 389.889
+VSS    M7    39     0.544 um  11.88 um 6.080 um                   1.071 to 389.889
+====== ===== ====== ========= ======== ========================== =================
+
+The static IR drop of the block is analysed with your M8 grid assumed as
+horizontal straps over the whole block, a VDD strap at y = 20 + 40n um and a VSS
+strap at y = 40 + 40n um from the lower edge of the block. Each crossing with an
+M7 strap of the same net is an ideal feed point. The last VSS strap then lies
+31 um below the north edge, where the band draws most current. If your straps
+have another pitch or offset, the feed points move, and the drop must be
+computed again with your positions. Your grid on M8 and above is not part of
+the budget below.
+
+The limit is 3% of the supply per rail. Because the drops of the two levels
+add, 2% of it belongs to the grid of the top and 1% to the grid inside a tile.
+Each metadata SRAM is counted at 6 mW, an estimate.
+
+====== ====== ===== ============================== ===============
+Level  Rail   Limit Worst drop                     Run
+====== ====== ===== ============================== ===============
+top    VDD    2%    1.46% (10.2 mV)                top-signoff-3
+top    VSS    2%    2.45% (17.1 mV), missed        top-signoff-3
+tile   VDD    1%    0.36% (2.5 mV)                 tile-signoff-2
+tile   VSS    1%    0.31% (2.2 mV)                 tile-signoff-2
+====== ====== ===== ============================== ===============
+
+The drops are percentages of the nominal 0.7 V. The top's worst VSS drop lies
+at the middle of the north edge, among the clock buffers under the clock pin.
+Sign-off puts the power of the block at 128.3 mW at TT on the testbench's
+workload run, with each tile counted from its own run (run top-signoff-3). The
+figure rests on the estimated SRAM power.
 
 
 Views
 =====
 
-The Makefile builds the views below from the final routed databases. Timing is
-closed at SS (0.63 V, 100 C) for setup and hold, and at FF (0.77 V, 0 C) for
-hold.
-
-=============== ================== ======================================
-View            Levels             Corners and modes
-=============== ================== ======================================
-GDS             top and tile       merged, with the tiles in the top
-LEF             top and tile
-Liberty         top and tile       SS and FF
-netlist         top and tile       scan-inserted
-SPEF            top and tile       from the final routed databases
-SDC             top and tile       func and shift
-=============== ================== ======================================
+The hand-off files, their corners and modes, and the make target that builds
+them are listed in :doc:`views`. Setup and hold are timed at SS (0.63 V,
+100 C), and hold also at FF (0.77 V, 0 C).
 
 The metadata SRAMs are the abstract 256x32 macro of the ASAP7 platform, with
 one typical timing corner. Every figure that passes through them is an estimate,
 and the SRAM views must be replaced by those of a real memory before tape-out.
-The Vt mix and timing at both corners are in the README's results table.
