@@ -178,3 +178,23 @@ $(TOP_OWN_VIEWS)/$(TOP)_%.lib: $(TOP_STAMPS)/view_%
 	rm -f $@
 	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) VIEW_CORNER=$* $(call lay_out,flow/top/timing_view.tcl,$(TOP_LOGS)/view_$*.log)
 	test -s $@
+
+# Sign-off configurations of the top with the chip's M8 straps at the
+# worst offset of each rail, its last strap 40 um below the north edge.
+# They are committed; the check target writes them afresh from the final
+# DEF and fails where they differ.
+TOP_FEED_CONFIGS := sma_top:VSS sma_top_vdd_north:VDD
+.PHONY: top-feed-points top-feed-points-check
+top-feed-points: $(TOP_BUILD)/final.def flow/top/feed_points.py
+	$(foreach config,$(TOP_FEED_CONFIGS),python3 flow/top/feed_points.py $< \
+	  --rail $(word 2,$(subst :, ,$(config))) > signoff/$(word 1,$(subst :, ,$(config))).toml &&) true
+
+top-feed-points-check: $(TOP_BUILD)/final.def flow/top/feed_points.py
+	@mkdir -p build/checks/feed_points
+	$(foreach config,$(TOP_FEED_CONFIGS),python3 flow/top/feed_points.py $< \
+	  --rail $(word 2,$(subst :, ,$(config))) > build/checks/feed_points/$(word 1,$(subst :, ,$(config))).toml &&) true
+	@for config in $(foreach config,$(TOP_FEED_CONFIGS),$(word 1,$(subst :, ,$(config)))); do \
+	  if cmp -s build/checks/feed_points/$$config.toml signoff/$$config.toml; then \
+	    echo "PASS  feed points of signoff/$$config.toml"; \
+	  else echo "FAIL  feed points of signoff/$$config.toml differ from the final DEF's"; exit 1; fi; \
+	done
