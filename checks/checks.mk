@@ -86,7 +86,8 @@ clock-tree-fault:
 	$(call expect_failure,TILE_SIGNOFF=$(CHECKS_FAULTS)/clock_tree/run CORNERS=SS WORK=$(CHECKS_FAULTS)/clock_tree/check \
 	  bash checks/clock_tree.sh sma_tile,'^FAIL  skew SS:',$(CHECKS_FAULTS)/clock_tree/check.log)
 
-# Stream ports of the top against the neighbours' clock, at SS and FF
+# Stream ports of the top against the neighbours' clock, at SS and at both
+# ends of the stated range at FF
 port-timing:
 	TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) bash checks/port_timing.sh
 
@@ -96,10 +97,12 @@ port-timing-fault:
 	rm -rf $(CHECKS_FAULTS)/port_timing
 	mkdir -p $(CHECKS_FAULTS)/port_timing/run/layout $(CHECKS_FAULTS)/port_timing/run/parasitics
 	cp $(TOP_SIGNOFF_RUN)/layout/final.v $(CHECKS_FAULTS)/port_timing/run/layout/
-	python3 checks/plant_fault.py scale-capacitance --spef $(TOP_SIGNOFF_RUN)/parasitics/SS.spef \
-	  --factor 10 --output $(CHECKS_FAULTS)/port_timing/run/parasitics/SS.spef
+	for corner in SS FF; do \
+	  python3 checks/plant_fault.py scale-capacitance --spef $(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef \
+	    --factor 10 --output $(CHECKS_FAULTS)/port_timing/run/parasitics/$$corner.spef || exit 1; \
+	done
 	$(call expect_failure,TOP_SIGNOFF=$(CHECKS_FAULTS)/port_timing/run WORK=$(CHECKS_FAULTS)/port_timing/check \
-	  bash checks/port_timing.sh,'^FAIL  setup outputs SS:',$(CHECKS_FAULTS)/port_timing/check.log)
+	  bash checks/port_timing.sh,'^FAIL  setup outputs SS at 590 ps:',$(CHECKS_FAULTS)/port_timing/check.log)
 
 # Setup and hold of the top with its tiles, both modes, both corners
 flat-timing:
@@ -132,3 +135,8 @@ outline-fault:
 	$(call expect_failure,TILE_DEF=$(CHECKS_FAULTS)/outline/sma_tile.def TOP_DEF=$(CHECKS_FAULTS)/outline/sma_top.def \
 	  WORK=$(CHECKS_FAULTS)/outline/check bash checks/outline.sh,'^FAIL  tile aspect:' '^FAIL  channels:',\
 	  $(CHECKS_FAULTS)/outline/check.log)
+	python3 checks/plant_fault.py stretch-die --def build/sma_tile/final.def --axis x --factor 1.05 \
+	  --output $(CHECKS_FAULTS)/outline/sma_tile_wide.def
+	$(call expect_failure,TILE_DEF=$(CHECKS_FAULTS)/outline/sma_tile_wide.def TOP_DEF=build/sma_top/final.def \
+	  WORK=$(CHECKS_FAULTS)/outline/check_wide bash checks/outline.sh,'^FAIL  tile width:',\
+	  $(CHECKS_FAULTS)/outline/check_wide.log)

@@ -14,7 +14,6 @@ if {$level eq "sma_top"} {
   set insertion_limit 280.0
   set skew_limit 40.0
 }
-set port_window {560.0 590.0}
 
 # Collect the clock arrival at every flop, late and early, rising edge
 puts "collecting clock arrivals ([elapsed] s)"
@@ -118,36 +117,27 @@ if {$level eq "sma_top"} {
   }
 }
 
-# Port registers of the streams, judged at the slow corner against the
-# window of their own target arrival
+# Port registers of the streams, reported at each corner. The port
+# budgets of sign-off and the port timing check against the neighbours'
+# clock judge them; a window of their own is no target.
 if {$level eq "sma_top"} {
   set inputs [get_ports {w_valid w_type[*] w_data[*] a_valid a_data[*] r_ready}]
   set outputs [get_ports {w_ready a_ready r_valid r_data[*]}]
-  set port_cells [concat \
-    [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
-  set port_arrivals {}
-  foreach cell $port_cells {
-    set name [get_full_name $cell]
-    if {[dict exists $late $name]} { dict set port_arrivals $name [dict get $late $name] }
-  }
-  if {[dict size $port_arrivals] == 0} {
-    judge 0 "port registers $corner" "no register found on the stream ports"
-  } else {
-    lassign [extremes $port_arrivals] port_earliest port_latest port_mean
-    lassign $port_window low high
-    set detail [format "%d registers, mean %.1f ps, from %.1f (%s) to %.1f (%s)" [dict size $port_arrivals] \
-                  $port_mean $port_earliest [holder $port_arrivals $port_earliest] $port_latest [holder $port_arrivals $port_latest]]
-    if {$corner eq "SS"} {
-      set outside 0
-      dict for {name arrival} $port_arrivals {
-        if {$arrival < $low || $arrival > $high} { incr outside }
-      }
-      judge [expr {$outside == 0}] "port registers $corner" \
-        [format "%s, %d outside %.0f to %.0f ps" $detail $outside $low $high]
-    } else {
-      puts "NOTE  port registers $corner: $detail"
+  foreach {label cells} [list "input registers" [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                           "output registers" [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set port_arrivals {}
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $late $name]} { dict set port_arrivals $name [dict get $late $name] }
     }
+    if {[dict size $port_arrivals] == 0} {
+      judge 0 "$label $corner" "no register found on the stream ports"
+      continue
+    }
+    lassign [extremes $port_arrivals] port_earliest port_latest port_mean
+    puts [format "NOTE  %s %s: %d, mean %.1f ps, from %.1f (%s) to %.1f (%s)" $label $corner \
+            [dict size $port_arrivals] $port_mean $port_earliest [holder $port_arrivals $port_earliest] \
+            $port_latest [holder $port_arrivals $port_latest]]
   }
 }
 

@@ -69,6 +69,9 @@ if {$level eq "sma_tile"} {
   judge [expr {$aspect >= 1.4 && $aspect <= 1.6}] "tile aspect" \
     [format "%.3f x %.3f um, %.3f, about 1.5" $die_width $die_height $aspect]
 
+  # Width that keeps the top inside its own area bound
+  judge [expr {$die_width <= 106.8}] "tile width" [format "%.3f um, at most 106.8 um" $die_width]
+
 } else {
 
   # Near-square die

@@ -113,16 +113,21 @@ def move_tiles(args):
 
 
 def stretch_die(args):
-    # Make the die of a copy of the DEF taller
+    # Make the die of a copy of the DEF taller, or wider
     text = open(args.def_file).read()
     area = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text)
     if not area:
         fail(f"no rectangular DIEAREA in {args.def_file}")
     x0, y0, x1, y1 = (int(value) for value in area.groups())
-    height = y0 + round((y1 - y0) * args.factor)
-    text = text[:area.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1} {height} ) ;" + text[area.end():]
+    if args.axis == "y":
+        before, after = y1 - y0, round((y1 - y0) * args.factor)
+        y1 = y0 + after
+    else:
+        before, after = x1 - x0, round((x1 - x0) * args.factor)
+        x1 = x0 + after
+    text = text[:area.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1} {y1} ) ;" + text[area.end():]
     open(args.output, "w").write(text)
-    print(f"die height {y1 - y0} made {height - y0} in {args.output}")
+    print(f"die {'height' if args.axis == 'y' else 'width'} {before} made {after} in {args.output}")
 
 
 def scale_capacitance(args):
@@ -204,9 +209,10 @@ def main():
     command.add_argument("--output", required=True)
     command.set_defaults(run=move_tiles)
 
-    command = commands.add_parser("stretch-die", help="make the die taller")
+    command = commands.add_parser("stretch-die", help="make the die taller or wider")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--factor", type=float, default=1.3)
+    command.add_argument("--axis", choices=("x", "y"), default="y")
     command.add_argument("--output", required=True)
     command.set_defaults(run=stretch_die)
 

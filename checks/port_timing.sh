@@ -19,7 +19,7 @@ if grep -q -E 'input_delay|output_delay' "$sdc"; then
   echo "FAIL  port timing constraints: port delays left in $sdc"
   exit 1
 fi
-TOP_NETLIST=$top_run/layout/final.v TOP_SPEF=$top_run/parasitics/SS.spef PORTLESS_SDC=$sdc \
+TOP_NETLIST=$top_run/layout/final.v TOP_SPEF_SS=$top_run/parasitics/SS.spef TOP_SPEF_FF=$top_run/parasitics/FF.spef PORTLESS_SDC=$sdc \
   TILE_VIEWS=${TILE_VIEWS:-build/sma_tile/views} \
   sta -no_splash -exit -threads "${CHECK_THREADS:-4}" checks/port_timing.tcl > "$log" 2>&1
 status=$?

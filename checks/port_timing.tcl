@@ -1,22 +1,21 @@
 # Port timing of the top against the neighbours' clock
 
-# Usage: sta -exit checks/port_timing.tcl with TOP_NETLIST, TOP_SPEF,
-# TILE_VIEWS (the tile's timing views) and PORTLESS_SDC (the functional
-# constraints without port delays) set in the environment.
+# Usage: sta -exit checks/port_timing.tcl with TOP_NETLIST, TOP_SPEF_SS,
+# TOP_SPEF_FF, TILE_VIEWS (the tile's timing views) and PORTLESS_SDC (the
+# functional constraints without port delays) set in the environment.
 #
 # The sign-off constraints count the port budgets from this block's own
 # mean clock arrival. The weight buffer and the shared buffer that drive
 # and take the streams are balanced to 590 ps at SS, the specification's
 # insertion limit (Targets), so the budgets are timed here once more
-# against an ideal clock at that latency. At FF the neighbours' latency is
-# taken as 590 ps scaled by the port registers' mean clock arrival at FF
-# over that at SS, as if their trees scaled with the corner like this one
-# (specification, section Port register arrival). Each stream
-# keeps its budget in both directions (Targets; the architecture's port
-# budgets), with no hold margin outside.
+# against an ideal clock at that latency. At FF the neighbours' clock may
+# arrive anywhere in the range that the integration notes state (section
+# Clock and reset), and the budgets are timed at both ends of it. Each
+# stream keeps its budget in both directions (Targets; the architecture's
+# port budgets), with no hold margin outside.
 fconfigure stdout -buffering line
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set neighbours_ss 590.0
+set neighbours {SS {590.0} FF {320.0 370.0}}
 source [file dirname [info script]]/verdicts.tcl
 proc stop {item detail} {
   judge 0 $item $detail
@@ -27,7 +26,7 @@ proc stop {item detail} {
 # Inputs
 set corners {SS FF}
 set missing {}
-foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(PORTLESS_SDC) $library_dir/fakeram7_256x32.lib] {
+foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF_SS) $::env(TOP_SPEF_FF) $::env(PORTLESS_SDC) $library_dir/fakeram7_256x32.lib] {
   if {![file exists $file] || [file size $file] == 0} { lappend missing $file }
 }
 foreach corner $corners {
@@ -53,7 +52,7 @@ foreach corner $corners {
 read_verilog $::env(TOP_NETLIST)
 link_design sma_top
 foreach corner $corners {
-  read_spef -corner $corner $::env(TOP_SPEF)
+  read_spef -corner $corner $::env(TOP_SPEF_$corner)
 }
 # The functional constraints without their port delays, which the timer
 # cannot unset once they count from a reference pin
@@ -93,9 +92,8 @@ foreach corner $corners {
   dict set count $corner [llength $times]
 }
 foreach corner $corners {
-  dict set latency $corner [expr {$neighbours_ss * [dict get $mean $corner] / [dict get $mean SS]}]
-  puts [format "NOTE  %s: %d port registers at a mean of %.1f ps, neighbours' clock at %.1f ps" $corner \
-          [dict get $count $corner] [dict get $mean $corner] [dict get $latency $corner]]
+  puts [format "NOTE  %s: %d port registers at a mean of %.1f ps, neighbours' clock at %s ps" $corner \
+          [dict get $count $corner] [dict get $mean $corner] [join [dict get $neighbours $corner] " and "]]
 }
 
 # The streams' ports and budgets, now against the neighbours' clock
@@ -129,18 +127,19 @@ proc worst {side corner args} {
     [get_full_name [get_property $path endpoint]]
 }
 foreach corner $corners {
-  set_clock_latency [dict get $latency $corner] [get_clocks neighbours]
-  foreach {direction selector} [list inputs [list -from $inputs] outputs [list -to $outputs]] {
-    foreach {side check} {max setup min hold} {
-      set found [worst $side $corner {*}$selector]
-      set item "$check $direction $corner"
-      if {[llength $found] == 0} {
-        judge 0 $item "no path timed"
-        continue
+  foreach latency [dict get $neighbours $corner] {
+    set_clock_latency $latency [get_clocks neighbours]
+    foreach {direction selector} [list inputs [list -from $inputs] outputs [list -to $outputs]] {
+      foreach {side check} {max setup min hold} {
+        set found [worst $side $corner {*}$selector]
+        set item [format "%s %s %s at %.0f ps" $check $direction $corner $latency]
+        if {[llength $found] == 0} {
+          judge 0 $item "no path timed"
+          continue
+        }
+        lassign $found slack from to
+        judge [expr {$slack >= 0}] $item [format "worst %.1f ps, %s to %s" $slack $from $to]
       }
-      lassign $found slack from to
-      judge [expr {$slack >= 0}] $item [format "worst %.1f ps, %s to %s, neighbours at %.1f ps" \
-        $slack $from $to [dict get $latency $corner]]
     }
   }
 }
