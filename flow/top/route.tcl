@@ -11,11 +11,11 @@ estimate_parasitics -global_routing
 report_stage global_route
 report_clock_arrival global_route
 
-# Move the tree and the top's branches back to their targets, which the
-# routed H-tree has moved, repair what the routed wires cost, then route
-# the changed nets again
+# Repair what the routed wires cost, then route the changed nets again.
+# The branches of the tree keep the delays of the tree stage: the global
+# routes' estimate reads the H-tree 50 to 70 ps later than the extracted
+# layout, and the top's branches about 15 ps later (run top-route-16).
 global_route -start_incremental
-delay_branches {estimate_parasitics -global_routing} 0
 repair_timing -setup -setup_margin 5 -skip_vt_swap
 allow_hold_cells
 repair_timing -hold -hold_margin 15

@@ -48,6 +48,14 @@ proc load_constraints {} {
   # Time clock wires as M5 and M6, where most of the tree is routed. The
   # platform's clock value of 51 ohm/um is over twice theirs.
   set_wire_rc -clock -layers {M5 M6}
+
+  # Hold the stream outputs until the neighbours' latest clock at FF, the
+  # upper end of the range that the integration notes state, 70 ps after
+  # this block's mean arrival there. Sign-off's budgets ask only for the
+  # block's own mean.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_output_delay {*}[at_mean_arrival clk] -min -70 [get_ports {w_ready a_ready r_valid r_data[*]}]
+  }
 }
 
 # Route signals on M2 to M7 and the clock on M4 to M7
@@ -187,6 +195,9 @@ proc report_clock_arrival {stage} {
       puts $line
       puts $file $line
     }
+    foreach pin $tile_pins time $tiles {
+      puts $file [format "Clock at %s, %s: %.1f ps" $corner [get_full_name $pin] $time]
+    }
     set ranked [lsort -real -decreasing -stride 2 -index 1 $flops]
     set latest {0.0 none}
     foreach {pin time} [lrange $ranked 0 39] {
@@ -258,7 +269,7 @@ proc clock_branch_of {iterm} {
     if {$driver eq "NULL"} { return none }
     set inst [$driver getInst]
     set name [$inst getName]
-    if {$name eq "clock_tap_buffer"} { return $name }
+    if {[string match clock_*tap_buffer $name]} { return $name }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
     if {$iterm eq "NULL"} { return none }
@@ -311,13 +322,12 @@ proc delay_buffers {driver prefix} {
 # and its tap, until the arrival that the measure command returns (at SS,
 # midway between early and late) is at the target. Buffers go in ahead of
 # the tap or come out after the driver, then each one in turn takes the
-# size and flavour that come nearest, in steps of a few ps. They are LVT and
-# RVT like the tiles' own trees, so that the branch keeps step with the
-# tiles at the fast corner too. The estimate command is the stage's own.
+# size that comes nearest, in steps of a few ps. They are LVT like the
+# rest of the tree, so that every branch keeps step with the others
+# between corners. The estimate command is the stage's own.
 set delay_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 }
 proc delay_branch {label driver tap net prefix measure target estimate} {
   set block [ord::get_db_block]
@@ -354,12 +364,13 @@ proc delay_branch {label driver tap net prefix measure target estimate} {
     set step [expr {$before - [clock_arrival $tap_pin SS]}]
   }
 
-  # Size each buffer in turn, the last first, to the nearest arrival. The
-  # measure moves a little more than the tap, since the tiles' own delay
-  # follows the slew at their pins, so the wanted arrival is taken again
-  # from it and the sizes chosen once more, up to three times.
+  # Size the last two buffers in turn to the nearest arrival, which the
+  # count of buffers has already brought within one step. The measure
+  # moves a little more than the tap, since the tiles' own delay follows
+  # the slew at their pins, so the wanted arrival is taken again from it
+  # and the sizes chosen once more, up to three times.
   for {set round 0} {$round < 3} {incr round} {
-    foreach buffer [lreverse [delay_buffers $driver $prefix]] {
+    foreach buffer [lrange [lreverse [delay_buffers $driver $prefix]] 0 1] {
       set best [[$buffer getMaster] getName]
       set best_gap [expr {abs([clock_arrival $tap_pin SS] - $wanted)}]
       foreach cell $::delay_cells {
@@ -386,36 +397,47 @@ proc delay_branch {label driver tap net prefix measure target estimate} {
 }
 
 # Targets of the designed tree at SS, midway between early and late as
-# the layout's timer reads them after the tree. The whole tree is later
-# than it needs to be, so that the port registers, which stand with the
-# top's flops, come near the 560 to 590 ps at which the neighbours are
-# balanced (design review R13), while the latest flop stays under the
-# 590 ps limit. The tiles' flops aim at 535 ps and the top's 8 ps after
-# them. Run top-route-8 (the tiles' flops at 539 ps at the tree, the top
-# 10 ps after them) put the port registers at 558 to 581 ps late-derated,
-# 21 of 926 under 560 ps, and the latest flop at 585 ps; run top-route-9
-# (538 ps, 10 ps) put the latest flop of the top at 592 ps, and run
-# top-route-10 (532 ps aimed, 542 ps reached, 6 ps) as late at global
-# route; the root now takes its sizes again until the tiles' flops are
-# within 3 ps of their target. A branch of the port
-# registers' own, 35 ps after the rest (run top-route-6), cost setup at
-# the inputs: the hold padding that the port budgets then need at FF
-# grows about three times at SS.
-set tile_flop_target 535.0
-set top_flop_offset 8.0
+# the layout's timer estimates them after the tree. In run top-route-16
+# the extracted layout read the tiles' flops 20 ps later than this
+# estimate, and sign-off's extraction read the tile clock pins another
+# 11 to 21 ps later, which put the latest tile flop about 37 ps over
+# the 575 ps it should reach with the late derate. The tiles' flops
+# therefore aim at 487 ps. The top's own flops, which hold the port
+# registers and set the mean that the port budgets count from, come out
+# of extraction about 7 ps earlier than this estimate, and their latest
+# flop lies about 25 ps after their mean. They aim 28 ps after the tiles'
+# estimate, at 515 ps, so that their latest flop stays near 575 ps too.
+# The registers that take the stream inputs aim 20 ps before the rest of
+# the top: the neighbours' data then reaches them after their own clock
+# at FF, so they need no hold padding, which would cost their setup at
+# SS (design review R14).
+set tile_flop_target 487.0
+set top_flop_offset 28.0
+set input_register_lead 20.0
 
-# Place the whole tree on its target once the tree is built, then the
-# top's branch on the tiles' mean and its offset. After global routing
-# only the branch is placed again, against the tiles' mean as it reads
-# then: the global routes' estimate of the tree runs about 30 ps later
-# than the extracted one, which the root would follow.
-proc delay_branches {estimate {root 1}} {
-  if {$root} {
-    delay_branch "Root" clock_root_buffer clock_trunk_buffer clock_root clock_root_delay \
-      tile_flop_arrival $::tile_flop_target $estimate
-  }
+# Offsets of rows 0 and 2 against rows 1 and 3 at the tree stage, in ps,
+# for the trim buffers of flow/top/cts.tcl. Rows 1 and 3 reach their
+# drivers through a row pitch of M7 more, which sign-off's extraction
+# read 6 to 15 ps slower than the tree stage's estimate (release run).
+set row_trim_offsets {0 12.0 2 12.0}
+
+# Mean clock arrival at SS of a list of pins
+proc mean_arrival {pins} {
+  set times [lmap pin $pins {clock_arrival $pin SS}]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Place each branch on its target once the tree is built: the tiles'
+# trunk on its own, the top's branch on the tiles' mean and its offset,
+# and the input registers' branch ahead of the top's
+proc delay_branches {estimate} {
+  delay_branch "Tiles' trunk" clock_trunk_buffer clock_centre_buffer clock_trunk clock_trunk_delay \
+    tile_flop_arrival $::tile_flop_target $estimate
+  set top_target [expr {[tile_flop_arrival] + $::top_flop_offset}]
   delay_branch "Top branch" clock_branch_buffer clock_tap_buffer clock_branch clock_delay \
-    {branch_arrival clock_tap_buffer} [expr {[tile_flop_arrival] + $::top_flop_offset}] $estimate
+    {branch_arrival clock_tap_buffer} $top_target $estimate
+  delay_branch "Input registers' branch" clock_input_branch_buffer clock_input_tap_buffer clock_input_branch \
+    clock_input_delay {branch_arrival clock_input_tap_buffer} [expr {$top_target - $::input_register_lead}] $estimate
 }
 
 # Let hold repair use the delay cells, which the bar on fractional
