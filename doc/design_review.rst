@@ -5,8 +5,9 @@ Bobbin-SMA design review
 The plan was reviewed against the requirements alone by reviewers who had no
 part in it. They worked concrete cases through it, recomputed its budgets and
 reported only faults that they could show. The plan was then fixed. Rows R1 to
-R10 come from that review, and rows R11 to R13 from a second review of the plan
-against the requirements. The table gives the failing case, its severity, the fix
+R10 come from that review, rows R11 to R13 from a second review of the plan
+against the requirements, and rows R14 to R18 from a review of the clocking,
+port, IR and outline sections after the first full pass. The table gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. The testbench runs
 are described in the specification, section Sign-off and verification.
 
@@ -124,11 +125,64 @@ are described in the specification, section Sign-off and verification.
        the port before the shared buffer captures (a hold failure), and the
        inputs lose 160 ps of setup.
      - high
-     - The port registers get a target arrival of 560 to 590 ps at SS, and
-       port setup and hold are also checked against an external clock at the
-       neighbours' latency in both corners.
-     - own checks ``make clock-tree`` (the window, flat across the
-       hierarchy) and ``make port-timing`` (the external clock in both
-       corners); the tree is delayed as a whole towards the window (runs
-       top-route-6 to top-route-9 in runs/); open while either fails, with
-       its figure in the pending file
+     - The top's own flops, which hold the port registers, are aimed near the
+       neighbours' 590 ps (R15). What binds are sign-off's port budgets, which
+       count from the block's mean arrival, and port setup and hold against an
+       external clock at the neighbours' latency, 590 ps at SS and both ends of
+       the stated range at FF (R16). The earlier window of 560 to 590 ps for
+       the port registers was a derived figure and is no longer a target.
+     - own check ``make port-timing`` on the closing run; ``make clock-tree``
+       reports where the port registers sit
+   * - R14
+     - Input port registers placed after the block's mean need FF hold
+       padding against sign-off's zero minimum input delay. The padding costs
+       about 1.75 ps of SS setup for each 0.9 ps gained against the neighbours
+       at 590 ps. Registers 31 ps after the mean missed input setup by 73.7 ps,
+       and registers near the mean by 2.7 ps.
+     - high
+     - The registers that take a stream input get a clock branch of their
+       own, aimed 20 ps before the rest of the top, so that they need no hold
+       padding. Output registers stay with the rest of the top, and their hold
+       is padded where the neighbours need it.
+     - own check ``make port-timing``, inputs and outputs at SS and FF, on the
+       closing run
+   * - R15
+     - The top's own flops aimed at the tiles' mean. The tiles' latest flop
+       sits about 35 ps above their mean, so the 590 ps cap holds that mean
+       near 555 ps, and the port registers, which set sign-off's mean in the
+       top, follow it down and lose about 21 ps.
+     - high
+     - The tiles' trunk and the top's branches each have a delay of their
+       own, and nothing delays the whole tree. The tiles are aimed so that
+       their latest flop is about 575 ps, and the top's flops at 590 ps less
+       their own late spread.
+     - own checks ``make clock-tree`` (latest flop, skew) at SS and FF and
+       ``make port-timing``
+   * - R16
+     - Output hold against the neighbours is checked at FF, where the plan gave
+       no neighbour latency. Taking 590 ps at FF needs about 280 ps of padding,
+       over the setup share at SS. Scaling by this block's ratio needs 34 ps,
+       and that ratio moves with the branch's Vt (an RVT branch 25 ps ahead at
+       SS was 37 ps ahead at FF).
+     - medium
+     - The integration notes state a range for the neighbours' clock at FF,
+       port timing is checked at both ends of it, and the delay buffers of
+       every branch are LVT like the rest of the tree.
+     - own check ``make port-timing`` at both ends of the stated range
+   * - R17
+     - The IR analysis put the chip's VSS straps at one offset, the last
+       31 um below the north edge (2.45%, and 1.83% at 26.7 um). The offset is
+       the chip's to choose, and a strap nearly 40 um from the edge gives about
+       3.7 to 4.1%, over the whole rail's 3%.
+     - high
+     - The feed points of the IR run put a rail's last M8 strap 40 um below
+       the north edge, the worst offset. The band gets twice the M7 straps,
+       because its two SRAMs draw most of its current.
+     - sign-off IR run of the top at that offset
+   * - R18
+     - The tile's area bound alone lets a 7,600 um2 tile at 1.52:1 widen the
+       top past its own 186,000 um2 bound.
+     - low
+     - The tile's width is held at 106.8 um at most.
+     - sign-off goals of both levels; the width goal names a figure that the
+       sign-off command does not measure, so ``make outline`` checks it

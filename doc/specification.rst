@@ -394,22 +394,42 @@ between the top's flops and the tiles' mean      30 ps
 total                                            100 ps
 ================================================ =======
 
-The clock of the top is a designed tree. A trunk runs from the pin to the
-center of the array, and an H-tree reaches the sixteen tile clock pins. A
-separate balanced branch feeds the flops and SRAMs of the top, which are delayed
-to the mean arrival of the tiles. The port registers have a target of their own,
-given under Port register arrival.
+The clock of the top is a designed tree. A root buffer under the ``clk`` pin
+feeds four branches, each with a delay chain of its own, so that nothing
+delays the whole tree:
 
-To bring the port registers near that target, delay buffers between the root
-buffer and the trunk move the whole tree later, and the branch of the top is
-delayed to 10 ps after the tiles' mean rather than onto it. The tile clock pins
-then see the clock later than the 280 ps of the split above: the delay uses the
-30 ps of balancing and part of the tiles' own share, which the tile tree does
-not need, while the latest flop stays under the 590 ps cap. A branch of its own
-for the port registers, later than the rest of the top, was tried and dropped:
-a port register that stands later than the mean arrival needs more hold
-padding at its input at FF, which costs about three times as much setup at
-SS.
+=================== ======================================================
+Branch              Sinks
+=================== ======================================================
+tiles' trunk        the sixteen tile clock pins, through an H-tree
+top flops           the top's ungated flops and the two SRAMs
+top clock gates     the top's clock gates and the flops behind them
+stream inputs       the registers that take a stream input through
+                    buffers alone, and their clock gates
+=================== ======================================================
+
+The trunk runs down the central column channel to the H-tree, whose nets are
+routed at twice the width and spacing. The H-tree has cell rows only in the
+row channels, so rows 1 and 3 reach their drivers through one row pitch of
+M7 more than rows 0 and 2. Rows 0 and 2 take a trim buffer in its place, sized
+so that the rows arrive together. The designed buffers stand on cell rows that
+no M6 supply strap covers, so that their nets stay on M6 and M7.
+
+The tiles' trunk is aimed so that the latest tile flop lies about 15 ps under
+the 590 ps cap in sign-off's extraction, since a tile's flops spread about
+35 ps above the tiles' mean. The top's flops, which hold every port register
+and set the mean that sign-off's port budgets count from, are aimed at 590 ps
+less their own late spread. The clock gates have a branch of their own because
+the tree builder does not balance the gated nets against the ungated flops,
+which spread the top's flops over 40 ps in one trial. The stream input
+registers are aimed 20 ps before the rest of the top (see Port register
+arrival). Every buffer and clock gate of the top's tree is LVT, so that the
+branches keep step between SS and FF. The delay chains are aimed on the
+layout's estimate after the tree and again after global routing, with offsets
+that sign-off's extraction was seen to add to the routed H-tree. Sign-off's
+extraction puts the coupling of a long wire at its far end, where the layout's
+own extraction spreads it along the wire, and read the tile clock pins 15 to
+28 ps later in the release run.
 
 Port timing
 -----------
@@ -441,33 +461,31 @@ So ``w_ready`` has an output delay of 355 ps and ``r_ready`` an input delay of
 Port register arrival
 ---------------------
 
-The budgets above are referenced to the arrival of the block itself, and the
-insertion check only caps that arrival. The neighbours (the second engine and
-the shared buffer) are balanced to 590 ps. A port register that sees the clock
-much earlier launches its output before the neighbour has captured the previous
-value, and its inputs lose the same time of setup. With a tree mean of 430 ps,
-for example, ``a_ready`` would change at the port about 520 ps after the edge at
-the pin, before the shared buffer captures at 590 ps, and a check against the
-arrival of the block would still pass.
+The budgets above are referenced to the mean arrival of the block itself, and
+the insertion check only caps that arrival. The neighbours (the second engine
+and the shared buffer) are balanced to 590 ps at SS. A port register that sees
+the clock much earlier launches its output before the neighbour has captured
+the previous value, and its inputs lose the same time of setup. With a tree
+mean of 430 ps, for example, ``a_ready`` would change at the port about 520 ps
+after the edge at the pin, before the shared buffer captures at 590 ps, and a
+check against the arrival of the block would still pass.
 
-The port registers therefore have a target arrival as well as the cap. At SS
-the clock must reach each port register between 560 and 590 ps. The upper end
-is the cap. The lower end leaves at most 30 ps against the neighbours, the share
-of skew that the flops of the top already have against the tiles. At the lower
-end an input loses 30 ps of its inside share, and an output must take at least
-38 ps (30 ps and the 8 ps hold uncertainty) from the clock at its register to
-the pin, which the layout meets with hold buffers where needed.
+The top's flops are therefore aimed near the neighbours, at 590 ps less their
+own late spread. Within sign-off's window for port registers (5% of the
+period about the mean), the registers that take a stream input are aimed
+20 ps before the rest. The neighbour's data, which sign-off lets change at
+the mean arrival, then reaches them after their own clock at FF, so they need
+no hold padding. Padding at FF costs about twice as much setup at SS, and a
+register 31 ps after the mean missed input setup against the neighbours by
+74 ps. The output registers stay with the rest of the top, and their hold is
+padded where the neighbours need it.
 
 Port setup and hold are also checked against an external clock at the latency
-of the neighbours, in both corners, with the budgets above. That latency is
-590 ps at SS. At FF it is the FF arrival of the port registers scaled by 590 ps
-over their SS arrival, on the assumption that the trees of the neighbours scale
-with the corner like this one. The own checks ``make clock-tree`` (the window,
-flat across the hierarchy) and ``make port-timing`` (the external clock) measure
-both on the routed layout. The window is narrow against the spread of the
-top's own tree (about 34 ps late-derated) and the cap: the layout aims the
-port registers at its middle, and both checks are listed in the pending file
-until they pass.
+of the neighbours, with the budgets above. That latency is 590 ps at SS. At FF
+the integration notes state a range for it (section Clock and reset), and
+port timing is checked at both ends. The own check ``make port-timing`` does
+this on the routed layout with sign-off's parasitics, and ``make clock-tree``
+reports where the port registers sit.
 
 Tile port budgets
 -----------------
@@ -592,9 +610,21 @@ total per rail                         3%
 
 The drop of the top is computed from feed points where the M8 straps of the SoC
 cross the M7 straps of the top, at the strap pitch that the Integration notes
-assume in section Power. Each metadata SRAM is counted at 6 mW. The SRAM model
-is an abstract one with a single typical corner, so each drop and timing
-figure that rests on the SRAMs is an estimate.
+assume in section Power. That pitch is 40 um for each rail, and the offset is
+the SoC's to choose, so the sign-off run puts the last VSS strap 40 um below
+the north edge, its worst place, and a second IR run puts the last VDD strap
+there. Each metadata SRAM is counted at 6 mW, to which sign-off adds the power
+of its Liberty view (9.2 mW in all). The SRAM model is an abstract one with a
+single typical corner, so each drop and timing figure that rests on the SRAMs
+is an estimate.
+
+The top's grid has M1 and M2 rails on the rows, M5 straps where no tile lies
+below, M6 straps over the whole die at a 5.4 um pitch and M7 straps, which
+are the pins, a pair every 11.88 um. M7 is left sparse over the tiles for the
+column buses. The north band, where the two SRAMs draw most of the top's own
+current, has three more M7 straps between each two, because the current runs
+up to 40 um down M7 to a feed and M7 has 0.74 ohm a micron in a 0.544 um
+strap. M7 over the band carries few signals, so the straps cost no routing.
 
 Vt mix
 ------
