@@ -7,8 +7,11 @@ FLOW_THREADS := 4
 SYNTHESIS_VERSION = $(shell gatesyn --version 2>&1)
 LAYOUT_VERSION = $(shell laypnr --version 2>&1)
 
-# Synthesis of the tile: $(call synthesize_tile,OUT_DIR,SOURCES,LOG)
-synthesize_tile = gatesyn tools/synth.tcl $(1) $(FLOW_THREADS) $(2) 2>&1 | tee $(3)
+# Synthesis of a level, with the timing views of its macros among the
+# sources: $(call synthesize,DESIGN,OUT_DIR,SOURCES,LOG)
+SYNTHESIS_SCRIPT := tools/synth.tcl
+synthesize = gatesyn $(SYNTHESIS_SCRIPT) $(1) $(2) $(FLOW_THREADS) $(3) 2>&1 | tee $(4)
+synthesize_tile = $(call synthesize,sma_tile,$(1),$(2),$(3))
 
 # Options of the layout tool's own tree builder, which the clock tree
 # stage adds to its command: a bound on skew, which the builder would
