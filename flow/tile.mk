@@ -6,7 +6,7 @@ TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_LOGS := $(TILE_BUILD)/logs
 TILE_RTL := rtl/sma_pkg.sv $(sort $(wildcard rtl/sma_tile*.sv))
 TILE_SDC := constraints/sma_tile.func.sdc
-TILE_SESSION := flow/tile/platform.tcl flow/tile/session.tcl
+TILE_SESSION := flow/tile/platform.tcl flow/tile/session.tcl flow/common/session.tcl
 
 .PHONY: tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-picture tile-always
 .PHONY: tile-cts tile-route tile-final tile-gds tile-views

@@ -12,7 +12,7 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_RTL := rtl/sma_pkg.sv $(sort $(wildcard rtl/sma_top*.sv)) rtl/sma_meta_ram.sv
 TOP_SDC := constraints/sma_top.func.sdc constraints/sma_top.shift.sdc
-TOP_SESSION := flow/tile/platform.tcl flow/top/session.tcl
+TOP_SESSION := flow/tile/platform.tcl flow/top/session.tcl flow/common/session.tcl
 
 # The tile's abstract and slow timing view, which the tile flow writes from
 # its final database and every top session reads
