@@ -44,13 +44,13 @@ tile-place: $(TILE_BUILD)/placed.odb
 $(TILE_STAMPS)/floorplan: $(TILE_BUILD)/synth/$(TILE).v flow/tile/floorplan.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
 	$(call tile_stamp,$(LAYOUT_VERSION))
 
-$(TILE_STAMPS)/scan: $(TILE_BUILD)/floorplan.odb flow/tile/scan_swap.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
+$(TILE_STAMPS)/scan: $(TILE_BUILD)/floorplan.odb flow/tile/scan.tcl flow/common/scan.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
 	$(call tile_stamp,$(LAYOUT_VERSION))
 
 $(TILE_STAMPS)/pdn: $(TILE_BUILD)/scan.odb flow/tile/pdn.tcl $(TILE_SESSION) tile-always
 	$(call tile_stamp,$(LAYOUT_VERSION))
 
-$(TILE_STAMPS)/placed: $(TILE_BUILD)/pdn.odb flow/tile/place.tcl flow/tile/scan_stitch.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
+$(TILE_STAMPS)/placed: $(TILE_BUILD)/pdn.odb flow/tile/place.tcl flow/common/scan.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
 	$(call tile_stamp,$(LAYOUT_VERSION))
 
 tile-cts: $(TILE_BUILD)/cts.odb
@@ -66,7 +66,7 @@ $(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb flow/tile/final.tcl $(TILE_SESSION
 	$(call tile_stamp,$(LAYOUT_VERSION))
 
 tile_script_floorplan := flow/tile/floorplan.tcl
-tile_script_scan := flow/tile/scan_swap.tcl
+tile_script_scan := flow/tile/scan.tcl
 tile_script_pdn := flow/tile/pdn.tcl
 tile_script_placed := flow/tile/place.tcl
 tile_script_cts := flow/tile/cts.tcl

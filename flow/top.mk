@@ -53,13 +53,13 @@ top-route: $(TOP_BUILD)/route.odb
 $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SESSION_VIEWS) flow/top/floorplan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
-$(TOP_STAMPS)/scan: $(TOP_BUILD)/floorplan.odb $(TOP_SESSION_VIEWS) flow/top/scan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/scan: $(TOP_BUILD)/floorplan.odb $(TOP_SESSION_VIEWS) flow/top/scan.tcl flow/common/scan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
 $(TOP_STAMPS)/pdn: $(TOP_BUILD)/scan.odb $(TOP_SESSION_VIEWS) flow/top/pdn.tcl $(TOP_SESSION) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
-$(TOP_STAMPS)/placed: $(TOP_BUILD)/pdn.odb $(TOP_SESSION_VIEWS) flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/placed: $(TOP_BUILD)/pdn.odb $(TOP_SESSION_VIEWS) flow/top/place.tcl flow/common/scan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call top_stamp,$(LAYOUT_VERSION))
 
 # Stages after placement read the fast corner too

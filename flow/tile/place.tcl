@@ -1,13 +1,15 @@
 # Tile placement
 
 source flow/tile/session.tcl
+source flow/common/scan.tcl
 open_stage pdn
 
 # Place timing-driven around the fixed pins
 global_placement -timing_driven -density 0.62
 
-# Stitch the scan chains by where their flops were placed
-source flow/tile/scan_stitch.tcl
+# Stitch the eight scan chains by where their flops were placed, both ends
+# of each near its pins on the north edge
+stitch_scan_chains 8 north {}
 estimate_parasitics -placement
 
 # Buffer every port, then repair slew, load and fanout at SS. This also

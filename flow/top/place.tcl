@@ -1,13 +1,15 @@
 # Bobbin-SMA top placement
 
 source flow/top/session.tcl
+source flow/common/scan.tcl
 open_stage pdn
 
 # Place the top's cells in the band, the channels and the south strip
 global_placement -timing_driven -density 0.6
 
-# Stitch the top's own scan chains by where their flops were placed
-source flow/top/scan_stitch.tcl
+# Stitch the top's own eight scan chains by where their flops were placed,
+# both ends of each near its ports on the south edge
+stitch_scan_chains 8 south {{Ports 8k+8 to 8k+15 carry chains 0 to 7 of tile k (instance u_tile[k]) unchanged.}}
 estimate_parasitics -placement
 
 # Buffer every port, then repair slew, load and fanout at SS. This also
