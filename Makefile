@@ -25,6 +25,7 @@ bench:
 	bash tb/run_bench.sh
 
 include tools/tools.mk
+include flow/common.mk
 include flow/tile.mk
 include flow/top.mk
 

@@ -13,21 +13,11 @@ TILE_SESSION := flow/tile/platform.tcl flow/tile/session.tcl flow/common/session
 tile: tile-place tile-picture
 tile-always:
 
-# Write the stamp of a stage from its inputs and the tool version. The
-# stamp holds a hash of their content and is rewritten only when that hash
-# changes, so a stage reruns when an input really changed, not when a file
-# was only touched or rebuilt to the same bytes.
-define tile_stamp
-	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(filter-out tile-always,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
-endef
-
 # Synthesis
 tile-synth: $(TILE_BUILD)/synth/$(TILE).v
 
 $(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl flow/tile/platform.tcl tile-always
-	$(call tile_stamp,$(SYNTHESIS_VERSION))
+	$(call stamp,$(SYNTHESIS_VERSION))
 
 $(TILE_BUILD)/synth/$(TILE).v: $(TILE_STAMPS)/synth
 	@mkdir -p $(@D) $(TILE_LOGS)
@@ -42,28 +32,28 @@ tile-pdn: $(TILE_BUILD)/pdn.odb
 tile-place: $(TILE_BUILD)/placed.odb
 
 $(TILE_STAMPS)/floorplan: $(TILE_BUILD)/synth/$(TILE).v flow/tile/floorplan.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TILE_STAMPS)/scan: $(TILE_BUILD)/floorplan.odb flow/tile/scan.tcl flow/common/scan.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TILE_STAMPS)/pdn: $(TILE_BUILD)/scan.odb flow/tile/pdn.tcl $(TILE_SESSION) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TILE_STAMPS)/placed: $(TILE_BUILD)/pdn.odb flow/tile/place.tcl flow/common/scan.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 tile-cts: $(TILE_BUILD)/cts.odb
 tile-route: $(TILE_BUILD)/route.odb
 
 $(TILE_STAMPS)/cts: $(TILE_BUILD)/placed.odb flow/tile/cts.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS))
+	$(call stamp,$(LAYOUT_VERSION) $(CLOCK_TREE_OPTIONS))
 
 $(TILE_STAMPS)/route: $(TILE_BUILD)/cts.odb flow/tile/route.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb flow/tile/final.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 tile_script_floorplan := flow/tile/floorplan.tcl
 tile_script_scan := flow/tile/scan.tcl
@@ -89,10 +79,10 @@ $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_B
 tile-picture: $(TILE_BUILD)/placed.png
 
 $(TILE_STAMPS)/picture: $(TILE_BUILD)/placed.def flow/tile/picture.tcl flow/tile/platform.tcl tile-always
-	$(call tile_stamp,$(shell openroad -version 2>&1))
+	$(call stamp,$(shell openroad -version 2>&1))
 
 $(TILE_STAMPS)/picture_final: $(TILE_BUILD)/final.def flow/tile/picture.tcl flow/tile/platform.tcl tile-always
-	$(call tile_stamp,$(shell openroad -version 2>&1))
+	$(call stamp,$(shell openroad -version 2>&1))
 
 $(TILE_BUILD)/placed.png: $(TILE_STAMPS)/picture
 	rm -f $@
@@ -106,24 +96,15 @@ $(TILE_BUILD)/final.png: $(TILE_STAMPS)/picture_final
 	  openroad -no_splash -exit flow/tile/picture.tcl > $(TILE_LOGS)/picture_final.log 2>&1
 	test -s $@
 
-# GDS of the final tile, streamed by KLayout with the platform's layer map
-# and every standard cell kept as an instance of its own layout
-TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-TILE_CELL_GDS := $(foreach flavour,R L SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-
+# GDS of the final tile, every standard cell an instance of its own layout
 tile-final: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.png
 tile-gds: $(TILE_BUILD)/final.gds
 
-$(TILE_STAMPS)/gds: $(TILE_BUILD)/final.def flow/tile/stream.py tile-always
-	$(call tile_stamp,$(shell klayout -v 2>&1))
+$(TILE_STAMPS)/gds: $(TILE_BUILD)/final.def $(STREAM_SCRIPT) tile-always
+	$(call stamp,$(STREAM_VERSION))
 
 $(TILE_BUILD)/final.gds: $(TILE_STAMPS)/gds
-	rm -f $@
-	klayout -zz -rd tech=$(TILE_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TILE_LEFS)" \
-	  -rd cells="$(TILE_CELL_GDS)" -rd design=$(TILE) -rd source=$(TILE_BUILD)/final.def \
-	  -rd target=$@ -r flow/tile/stream.py > $(TILE_LOGS)/stream.log 2>&1
-	test -s $@
+	$(call stream_gds,$(TILE),$(TILE_BUILD)/final.def,,,,$(TILE_LOGS)/stream.log)
 
 # Views for the top: the abstract, and one timing view a corner, each
 # written in a session of its own from constraints without a driving cell
@@ -136,10 +117,10 @@ $(TILE_VIEWS)/view.sdc: $(TILE_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 
 $(TILE_STAMPS)/abstract: $(TILE_BUILD)/final.odb flow/tile/abstract.tcl $(TILE_SESSION) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TILE_STAMPS)/view_%: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_VIEWS)/view.sdc flow/tile/timing_view.tcl $(TILE_SESSION) tile-always
-	$(call tile_stamp,$(LAYOUT_VERSION) $*)
+	$(call stamp,$(LAYOUT_VERSION) $*)
 
 .SECONDARY: $(TILE_CORNERS:%=$(TILE_STAMPS)/view_%)
 
@@ -158,7 +139,7 @@ $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_STAMPS)/view_%
 # Equivalence with the RTL: the synthesized netlist, and the final one
 # with its chains, scan_en held at 0
 TILE_EQUIV := $(TILE_BUILD)/equiv
-TILE_LIBRARIES := $(foreach flavour,RVT LVT SLVT,$(addprefix $(TILE_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+TILE_LIBRARIES := $(foreach flavour,RVT LVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
   AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
   SIMPLE_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib))
 

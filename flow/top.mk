@@ -23,18 +23,11 @@ TOP_SESSION_VIEWS := $(TOP_VIEWS)/sma_tile.lef $(TOP_VIEWS)/sma_tile_SS.lib
 .PHONY: top-cts top-route top-final top-gds
 top-always:
 
-# Write the stamp of a stage from its inputs and the tool version
-define top_stamp
-	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(filter-out top-always,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
-endef
-
 # Synthesis with the tile as its slow timing view
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 
 $(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS)/sma_tile_SS.lib tools/synth_top.tcl flow/tile/platform.tcl top-always
-	$(call top_stamp,$(SYNTHESIS_VERSION))
+	$(call stamp,$(SYNTHESIS_VERSION))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_STAMPS)/synth
 	@mkdir -p $(@D) $(TOP_LOGS)
@@ -51,28 +44,28 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 
 $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/synth/$(TOP).v $(TOP_SESSION_VIEWS) flow/top/floorplan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_STAMPS)/scan: $(TOP_BUILD)/floorplan.odb $(TOP_SESSION_VIEWS) flow/top/scan.tcl flow/common/scan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_STAMPS)/pdn: $(TOP_BUILD)/scan.odb $(TOP_SESSION_VIEWS) flow/top/pdn.tcl $(TOP_SESSION) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_STAMPS)/placed: $(TOP_BUILD)/pdn.odb $(TOP_SESSION_VIEWS) flow/top/place.tcl flow/common/scan.tcl $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 # Stages after placement read the fast corner too
 TOP_CORNER_VIEWS := $(TOP_SESSION_VIEWS) $(TOP_VIEWS)/sma_tile_FF.lib
 
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/placed.odb $(TOP_CORNER_VIEWS) flow/top/cts.tcl $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION) $(TOP_GATED_TREE_OPTIONS) $(TOP_TREE_OPTIONS))
+	$(call stamp,$(LAYOUT_VERSION) $(TOP_GATED_TREE_OPTIONS) $(TOP_TREE_OPTIONS))
 
 $(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb $(TOP_CORNER_VIEWS) flow/top/route.tcl $(TOP_ROUTE_HOOKS) $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb $(TOP_CORNER_VIEWS) flow/top/final.tcl $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 top_script_floorplan := flow/top/floorplan.tcl
 top_script_scan := flow/top/scan.tcl
@@ -97,7 +90,7 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 top-congestion: $(TOP_BUILD)/reports/route_estimate.rpt
 
 $(TOP_STAMPS)/route_estimate: $(TOP_BUILD)/placed.odb $(TOP_SESSION_VIEWS) flow/top/route_estimate.tcl $(TOP_SESSION) $(TOP_SDC) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/reports/route_estimate.rpt: $(TOP_STAMPS)/route_estimate
 	@mkdir -p $(TOP_LOGS)
@@ -111,7 +104,7 @@ $(TOP_BUILD)/reports/route_estimate.rpt: $(TOP_STAMPS)/route_estimate
 top-picture: $(TOP_BUILD)/placed.png
 
 $(TOP_STAMPS)/picture_%: $(TOP_BUILD)/%.def $(TOP_VIEWS)/sma_tile.lef flow/top/picture.tcl flow/tile/platform.tcl top-always
-	$(call top_stamp,openroad)
+	$(call stamp,openroad)
 
 .SECONDARY: $(TOP_STAMPS)/picture_placed $(TOP_STAMPS)/picture_final
 
@@ -121,30 +114,20 @@ $(TOP_BUILD)/placed.png $(TOP_BUILD)/final.png: $(TOP_BUILD)/%.png: $(TOP_STAMPS
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_LOGS)/picture_$*.log 2>&1
 	test -s $@
 
-# GDS of the final top, streamed by KLayout with the platform's layer map.
-# Standard cells and tiles stay instances of their own layouts, and the
-# SRAM, whose kit has no layout, stays an empty cell as in the platform's
-# own merge.
-TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(TOP_PLATFORM)/lef/fakeram7_256x32.lef $(abspath $(TOP_VIEWS)/sma_tile.lef)
-TOP_CELL_GDS := $(foreach flavour,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# GDS of the final top. Standard cells and tiles stay instances of their
+# own layouts, and the SRAM, whose kit has no layout, stays an empty cell as
+# in the platform's own merge.
+TOP_MACRO_LEFS := $(PLATFORM)/lef/fakeram7_256x32.lef $(abspath $(TOP_VIEWS)/sma_tile.lef)
 TOP_TILE_GDS := build/sma_tile/final.gds
 
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png
 top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_VIEWS)/sma_tile.lef flow/top/stream.py top-always
-	$(call top_stamp,$(shell klayout -v 2>&1))
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/final.def $(TOP_TILE_GDS) $(TOP_VIEWS)/sma_tile.lef $(STREAM_SCRIPT) top-always
+	$(call stamp,$(STREAM_VERSION))
 
 $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds
-	rm -f $@
-	klayout -zz -rd tech=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
-	  -rd cells="$(TOP_CELL_GDS)" -rd blocks="$(TOP_TILE_GDS)" -rd empty="fakeram7_256x32" \
-	  -rd design=$(TOP) -rd source=$(TOP_BUILD)/final.def -rd target=$@ \
-	  -r flow/top/stream.py > $(TOP_LOGS)/stream.log 2>&1
-	test -s $@
+	$(call stream_gds,$(TOP),$(TOP_BUILD)/final.def,$(TOP_MACRO_LEFS),$(TOP_TILE_GDS),fakeram7_256x32,$(TOP_LOGS)/stream.log)
 
 # Views of the top for the chip: the abstract, and one timing view a
 # corner, each written in a session of its own from constraints without
@@ -159,11 +142,11 @@ $(TOP_OWN_VIEWS)/view.sdc: constraints/sma_top.func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
 $(TOP_STAMPS)/abstract: $(TOP_BUILD)/final.odb $(TOP_SESSION_VIEWS) flow/top/abstract.tcl $(TOP_SESSION) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_STAMPS)/view_%: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_OWN_VIEWS)/view.sdc $(TOP_SESSION_VIEWS) \
   $(TOP_VIEWS)/sma_tile_%.lib flow/top/timing_view.tcl $(TOP_SESSION) top-always
-	$(call top_stamp,$(LAYOUT_VERSION) $*)
+	$(call stamp,$(LAYOUT_VERSION) $*)
 
 .SECONDARY: $(TOP_CORNERS:%=$(TOP_STAMPS)/view_%)
 

@@ -1,4 +1,4 @@
-# Top GDS stream
+# GDS stream of either level
 
 import os
 import sys
@@ -29,7 +29,7 @@ for library in cells.split():
 
 # Take each block's layout from its own GDS. Its cells other than the
 # standard cells get the block's name in front, because its vias may be
-# named like the top's with other shapes.
+# named like the design's with other shapes.
 for path in blocks.split():
     block = pya.Layout()
     block.read(path)
@@ -59,5 +59,8 @@ if missing or orphans:
 kept_empty = [cell.name for cell in streamed.each_cell() if cell.is_empty()]
 print(f"Cells without a layout in the kit, kept empty: {kept_empty}")
 
-streamed.write(target)
+# Write no time stamps, so that the same layout streams to the same bytes
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+streamed.write(target, saving)
 print(f"Wrote {target}: {streamed.cells()} cells")

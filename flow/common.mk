@@ -1,0 +1,31 @@
+# Make rules that both levels use
+
+# Write the stamp of a stage from its inputs and the tool version. The
+# stamp holds a hash of their content and is rewritten only when that hash
+# changes, so a stage reruns when an input really changed, not when a file
+# was only touched or rebuilt to the same bytes. Each level's phony
+# prerequisite that makes the stamp rule run every time ends in -always.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out %-always,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Views and layouts of the platform
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+PLATFORM_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# GDS of a level's final DEF, streamed by KLayout with the platform's layer
+# map. Standard cells and blocks stay instances of their own layouts, and
+# the empty cells named, which have no layout in the kit, stay empty.
+# $(call stream_gds,DESIGN,DEF,MACRO_LEFS,BLOCK_GDS,EMPTY_CELLS,LOG)
+STREAM_SCRIPT := flow/common/stream.py
+STREAM_VERSION = $(shell klayout -v 2>&1)
+define stream_gds
+	rm -f $@
+	klayout -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(PLATFORM_LEFS) $(3)" \
+	  -rd cells="$(PLATFORM_CELL_GDS)" -rd blocks="$(4)" -rd empty="$(5)" \
+	  -rd design=$(1) -rd source=$(2) -rd target=$@ -r $(STREAM_SCRIPT) > $(6) 2>&1
+	test -s $@
+endef
