@@ -16,13 +16,13 @@ tile-always:
 # Synthesis
 tile-synth: $(TILE_BUILD)/synth/$(TILE).v
 
-$(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl flow/tile/platform.tcl tile-always
+$(TILE_STAMPS)/synth: $(TILE_RTL) $(TILE_SDC) $(SYNTHESIS_SCRIPT) flow/tile/platform.tcl tile-always
 	$(call stamp,$(SYNTHESIS_VERSION))
 
 $(TILE_BUILD)/synth/$(TILE).v: $(TILE_STAMPS)/synth
 	@mkdir -p $(@D) $(TILE_LOGS)
 	rm -f $@
-	$(call synthesize_tile,$(@D),$(TILE_RTL),$(TILE_LOGS)/synth.log)
+	$(call synthesize,$(TILE),$(@D),$(TILE_RTL),$(TILE_LOGS)/synth.log)
 	test -s $@
 
 # Layout stages, each from the database of the one before

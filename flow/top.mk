@@ -23,16 +23,17 @@ TOP_SESSION_VIEWS := $(TOP_VIEWS)/sma_tile.lef $(TOP_VIEWS)/sma_tile_SS.lib
 .PHONY: top-cts top-route top-final top-gds
 top-always:
 
-# Synthesis with the tile as its slow timing view
+# Synthesis with the SRAM and the tile as their slow timing views
+TOP_MACRO_LIBERTY := $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_VIEWS)/sma_tile_SS.lib
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 
-$(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS)/sma_tile_SS.lib tools/synth_top.tcl flow/tile/platform.tcl top-always
+$(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBERTY) $(SYNTHESIS_SCRIPT) flow/tile/platform.tcl top-always
 	$(call stamp,$(SYNTHESIS_VERSION))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_STAMPS)/synth
 	@mkdir -p $(@D) $(TOP_LOGS)
 	rm -f $@
-	$(call synthesize_top,$(@D),$(TOP_VIEWS)/sma_tile_SS.lib,$(TOP_RTL),$(TOP_LOGS)/synth.log)
+	$(call synthesize,$(TOP),$(@D),$(TOP_MACRO_LIBERTY) $(TOP_RTL),$(TOP_LOGS)/synth.log)
 	test -s $@
 
 # Layout stages, each from the database of the one before
