@@ -11,7 +11,6 @@ LAYOUT_VERSION = $(shell laypnr --version 2>&1)
 # sources: $(call synthesize,DESIGN,OUT_DIR,SOURCES,LOG)
 SYNTHESIS_SCRIPT := tools/synth.tcl
 synthesize = gatesyn $(SYNTHESIS_SCRIPT) $(1) $(2) $(FLOW_THREADS) $(3) 2>&1 | tee $(4)
-synthesize_tile = $(call synthesize,sma_tile,$(1),$(2),$(3))
 
 # Options of the layout tool's own tree builder, which the clock tree
 # stage adds to its command: a bound on skew, which the builder would

@@ -1,8 +1,5 @@
 # Tool invocations for the top level
 
-# Synthesis of the top, the tile a timing view: $(call synthesize_top,OUT_DIR,TILE_LIBERTY,SOURCES,LOG)
-synthesize_top = gatesyn tools/synth_top.tcl $(1) $(FLOW_THREADS) $(2) $(3) 2>&1 | tee $(4)
-
 # Options of the layout tool's own tree builder for the top's clock trees
 # (flow/top/cts.tcl): a clock slew aim of 55 ps, and no balancing of one
 # tree against the others, which would delay some by up to 300 ps. The
