@@ -3,9 +3,7 @@
 
 set -u
 cd "$(dirname "$0")/.."
-passed=0
-failed=0
-failures=()
+source checks/steps.sh
 log_dir=build/ci
 mkdir -p "$log_dir"
 
@@ -16,17 +14,9 @@ step() {
   local log="$log_dir/$name.log"
   local start=$SECONDS
   echo "=== $name: $*"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
-  fi
+  "$@" > "$log" 2>&1
+  judge "$name" $? "$log" " ($((SECONDS - start)) s)" 25
 }
-
 
 step tools make -s tools-present
 step model make -s model
@@ -43,6 +33,4 @@ step tile-views make -s tile-views
 step top-synthesis make -s top-synth
 step early-top signoff run signoff/sma_top.toml --early build/sma_top/synth/sma_top.v --out build/signoff/ci-early-top
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summarize

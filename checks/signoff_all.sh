@@ -11,9 +11,7 @@ record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
 rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+source checks/steps.sh
 
 # Run one step in the background, its output in its own log; its verdict
 # is its exit status, written beside the log
@@ -31,15 +29,7 @@ finish_steps() {
   for name in "$@"; do
     local status
     status=$(cat "$logs/$name.status" 2> /dev/null || echo missing)
-    if [ "$status" = 0 ]; then
-      passed=$((passed + 1))
-      echo "PASS  $name"
-    else
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "FAIL  $name (exit status $status), last lines of $logs/$name.log:"
-      tail -n 5 "$logs/$name.log" | sed 's/^/    /'
-    fi
+    judge "$name" "$status" "$logs/$name.log" " (exit status $status)" 5
   done
 }
 
@@ -63,6 +53,4 @@ start clock-tree make clock-tree
 start flat-timing make flat-timing
 finish_steps clock-tree flat-timing
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summarize
