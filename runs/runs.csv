@@ -38,3 +38,4 @@ top-route-11,2026-12-20,8cf6972,sma_top,final,18.0,0.0,11.5,0,,64723,,tiles' flo
 tile-signoff-2,2026-12-21,8cf6972,sma_tile,sign-off,26.2,0.0,5.2,0,0,22108,4012,make signoff on a clean checkout (the release run): SIGNOFF PASS (26 checks); IR 0.36%; utilization 56.52%; layout identical to tile-final-4; see top-signoff-3.rst
 top-signoff-3,2026-12-21,8cf6972,sma_top,sign-off,16.2,0.0,11.0,0,0,64723,9328,make signoff on a clean checkout (the release run): SIGNOFF FAIL on ir alone (VSS 2.45% at the middle of the north edge; VDD 1.46%); 28 checks passed; layout identical to top-route-11; see top-signoff-3.rst
 top-route-12,2026-12-21,uncommitted,sma_top,final,1.4,0.0,12.0,0,,65267,,trial: M7 straps 0.864 um wide for 0.544 on the release settings; sign-off ir alone: VSS 2.23% (2.45% in top-signoff-3) at the middle of the north edge; flow setup +1.4 ps and latest top flop 594.7 ps; not kept; see top-route-12.rst
+share-check-1,2026-12-21,f84e3ad,sma_tile sma_top,final,,,,,,,,flow code shared by both levels and both levels rebuilt from RTL: every DEF and every netlist identical to the release run; tile GDS identical and top GDS identical but for its dates; tile setup +19.5 ps at SS and hold +5.7 ps at FF; top +18.0 ps and +11.5 ps; see share-check-1.rst
