@@ -11,9 +11,7 @@ record=()
 [ "${RECORD:-0}" = 1 ] && record=(--record)
 rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+source checks/steps.sh
 
 # Run one step in the background, its output in its own log; its verdict
 # is its exit status, written beside the log
@@ -31,15 +29,7 @@ finish_steps() {
   for name in "$@"; do
     local status
     status=$(cat "$logs/$name.status" 2> /dev/null || echo missing)
-    if [ "$status" = 0 ]; then
-      passed=$((passed + 1))
-      echo "PASS  $name"
-    else
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "FAIL  $name (exit status $status), last lines of $logs/$name.log:"
-      tail -n 5 "$logs/$name.log" | sed 's/^/    /'
-    fi
+    judge "$name" "$status" "$logs/$name.log" " (exit status $status)" 5
   done
 }
 
@@ -53,6 +43,10 @@ finish_steps tile-signoff top-layout
 start top-signoff signoff run signoff/sma_top.toml --out build/signoff/sma_top "${record[@]}"
 finish_steps top-signoff
 
+# The committed feed points must be the final DEF's
+start feed-points make top-feed-points-check
+finish_steps feed-points
+
 # Own checks of what the sign-off command does not measure: the short ones
 # one after another, the two flat timer checks side by side
 for check in scan-shift reset-x vt-mix outline port-timing; do
@@ -61,12 +55,14 @@ for check in scan-shift reset-x vt-mix outline port-timing; do
 done
 start clock-tree make clock-tree
 start flat-timing make flat-timing
-finish_steps clock-tree flat-timing
+
+# The top's drop with the chip's last VDD strap 40 um below the north
+# edge; the sign-off run above has the VSS strap there
+start top-ir-vdd signoff run signoff/sma_top_vdd_north.toml --only ir --out build/signoff/sma_top_vdd_north
+finish_steps clock-tree flat-timing top-ir-vdd
 
 # Vt mix and timing of both final databases, for the hand-off
 start vt-timing-report make vt-timing-report
 finish_steps vt-timing-report
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summarize
