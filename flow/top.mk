@@ -178,3 +178,14 @@ $(TOP_OWN_VIEWS)/$(TOP)_%.lib: $(TOP_STAMPS)/view_%
 	rm -f $@
 	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) VIEW_CORNER=$* $(call lay_out,flow/top/timing_view.tcl,$(TOP_LOGS)/view_$*.log)
 	test -s $@
+
+# Netlist for the chip, without the taps and fill that the final stage's
+# netlist keeps
+$(TOP_STAMPS)/netlist: $(TOP_BUILD)/final.odb $(TOP_SESSION_VIEWS) flow/top/netlist.tcl $(TOP_SESSION) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+$(TOP_OWN_VIEWS)/$(TOP).v: $(TOP_STAMPS)/netlist
+	@mkdir -p $(@D) $(TOP_LOGS)
+	rm -f $@
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/netlist.tcl,$(TOP_LOGS)/netlist.log)
+	test -s $@
