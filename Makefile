@@ -80,14 +80,4 @@ signoff:
 	bash checks/signoff_all.sh
 include checks/checks.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF := build/handoff
-.PHONY: views
-views: tile-final tile-views top-final top-gds top-views
-	mkdir -p $(HANDOFF)/sma_tile $(HANDOFF)/sma_top
-	cp build/sma_tile/final.gds build/sma_tile/final.v build/sma_tile/final.spef $(HANDOFF)/sma_tile/
-	cp build/sma_tile/views/sma_tile.lef build/sma_tile/views/sma_tile_*.lib $(HANDOFF)/sma_tile/
-	cp constraints/sma_tile.func.sdc constraints/sma_tile.shift.sdc $(HANDOFF)/sma_tile/
-	cp build/sma_top/final.gds build/sma_top/final.v build/sma_top/final.spef $(HANDOFF)/sma_top/
-	cp constraints/sma_top.func.sdc constraints/sma_top.shift.sdc $(HANDOFF)/sma_top/
-	cp build/sma_top/views/sma_top.lef build/sma_top/views/sma_top_*.lib $(HANDOFF)/sma_top/
+include flow/handoff.mk
