@@ -81,3 +81,30 @@ signoff:
 include checks/checks.mk
 
 include flow/handoff.mk
+
+.PHONY: views-check views-check-fault
+
+# Time each level under its hand-off constraints and under the committed
+# ones, at SS, and compare
+views-check: views
+	bash checks/views_sdc.sh sma_tile
+	bash checks/views_sdc.sh sma_top
+
+# The generator must refuse a corner without a measured arrival, and the
+# check must fail on hand-off constraints with a wrong figure and a name
+# that matches nothing
+VIEWS_FAULTS := build/faults/views
+views-check-fault: $(HANDOFF)/sma_tile/sma_tile.func.sdc
+	rm -rf $(VIEWS_FAULTS)
+	mkdir -p $(VIEWS_FAULTS)/handoff
+	if tclsh flow/handoff_sdc.tcl constraints/sma_tile.func.sdc $(VIEWS_FAULTS)/no_corner.sdc \
+	  build/sma_tile/views/clock_arrival_func_SS.txt $(VIEWS_FAULTS)/clock_arrival_func_TT.txt \
+	  > $(VIEWS_FAULTS)/no_corner.log 2>&1; then \
+	  echo "FAIL  the generator wrote constraints without the TT arrival"; exit 1; fi
+	grep -q 'no clock arrival measured in $(VIEWS_FAULTS)/clock_arrival_func_TT.txt' $(VIEWS_FAULTS)/no_corner.log
+	test ! -e $(VIEWS_FAULTS)/no_corner.sdc
+	echo "PASS  the generator refuses a corner without a measured arrival"
+	sed -e 's/{600 + $$late_arrival}/{605 + $$late_arrival}/' -e 's/get_ports win_credit]/get_ports win_credits]/' \
+	  $< > $(VIEWS_FAULTS)/handoff/sma_tile.func.sdc
+	$(call expect_failure,MODES=func HANDOFF=$(VIEWS_FAULTS)/handoff WORK=$(VIEWS_FAULTS)/run \
+	  bash checks/views_sdc.sh sma_tile,'^FAIL  sma_tile func names:' '^FAIL  sma_tile func max_inputs',$(VIEWS_FAULTS)/check.log)
