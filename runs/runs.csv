@@ -38,3 +38,5 @@ top-route-11,2026-12-20,8cf6972,sma_top,final,18.0,0.0,11.5,0,,64723,,tiles' flo
 tile-signoff-2,2026-12-21,8cf6972,sma_tile,sign-off,26.2,0.0,5.2,0,0,22108,4012,make signoff on a clean checkout (the release run): SIGNOFF PASS (26 checks); IR 0.36%; utilization 56.52%; layout identical to tile-final-4; see top-signoff-3.rst
 top-signoff-3,2026-12-21,8cf6972,sma_top,sign-off,16.2,0.0,11.0,0,0,64723,9328,make signoff on a clean checkout (the release run): SIGNOFF FAIL on ir alone (VSS 2.45% at the middle of the north edge; VDD 1.46%); 28 checks passed; layout identical to top-route-11; see top-signoff-3.rst
 top-route-12,2026-12-21,uncommitted,sma_top,final,1.4,0.0,12.0,0,,65267,,trial: M7 straps 0.864 um wide for 0.544 on the release settings; sign-off ir alone: VSS 2.23% (2.45% in top-signoff-3) at the middle of the north edge; flow setup +1.4 ps and latest top flop 594.7 ps; not kept; see top-route-12.rst
+tile-views-1,2026-12-21,0df6a28,sma_tile,views,,,,,,,,hand-off views from tile-signoff-2's layout; SDC by mode with the reference register's arrival measured by the open timer (func at SS: mean 211.3 ps; early 192.4; late 230.3); views check at SS: 18 items pass and worst slack as under the committed SDC within 0.001 ps; see top-views-1.rst
+top-views-1,2026-12-21,0df6a28,sma_top,views,,,,,,,,hand-off views from top-signoff-3's layout; netlist without taps and fill; SDC by mode (func at SS: mean 525.0 ps; early 487.8; late 562.2; shift counts 275 ungated registers); views check at SS: 18 items pass; the registers' mean spread had missed setup by 1.1 ps; see top-views-1.rst
