@@ -5,9 +5,10 @@ Bobbin-SMA documents
 Bobbin-SMA is the 2:4-plus-bitmap sparse INT8 matrix engine of a mobile NPU,
 built on ASAP7 at 1.125 GHz. The specification describes the design with its
 floorplan and clocking, the interface gives what is seen at the ports and
-registers, the integration notes are for the chip team, the design review
-keeps the faults found in the plan and how each is covered, and the test cases
-describe the files that drive the testbench.
+registers, the integration notes are for the chip team, the hand-off views
+document lists the files that the chip team receives and what covers each,
+the design review keeps the faults found in the plan and how each is
+covered, and the test cases describe the files that drive the testbench.
 
 .. toctree::
    :maxdepth: 2
@@ -15,5 +16,6 @@ describe the files that drive the testbench.
    specification
    interface
    integration
+   views
    design_review
    cases

@@ -114,20 +114,12 @@ must allow for this.
 Views
 =====
 
-The Makefile builds the views below from the final routed databases. Timing is
-closed at SS (0.63 V, 100 C) for setup and hold, and at FF (0.77 V, 0 C) for
-hold.
-
-=============== ================== ======================================
-View            Levels             Corners and modes
-=============== ================== ======================================
-GDS             top and tile       merged, with the tiles in the top
-LEF             top and tile
-Liberty         top and tile       SS and FF
-netlist         top and tile       scan-inserted
-SPEF            top and tile       from the final routed databases
-SDC             top and tile       func and shift
-=============== ================== ======================================
+``make views`` builds the GDS, LEF, scan-inserted netlist, Liberty, SPEF and
+SDC files of both levels from the final routed databases. The Hand-off views
+document lists each file with the run that wrote it and the check that
+covers it, and it tells you how to read the constraints, which state their
+port delays by corner. Timing is closed at SS (0.63 V, 100 C) for setup and
+hold, and at FF (0.77 V, 0 C) for hold.
 
 The metadata SRAMs are the abstract 256x32 macro of the ASAP7 platform, with
 one typical timing corner. Every figure that passes through them is an estimate,

@@ -1,0 +1,148 @@
+=========================
+Bobbin-SMA hand-off views
+=========================
+
+Bobbin-SMA is handed to chip integration as two hard blocks: the tile
+``sma_tile`` and the top ``sma_top``, which places sixteen tiles and the two
+metadata SRAMs. ``make views`` writes the views of both levels from their
+final routed databases into ``build/handoff/sma_tile`` and
+``build/handoff/sma_top``. Each stage that it runs has a stamp that holds a
+hash of its inputs, so a second ``make views`` reruns nothing while the
+inputs are unchanged.
+
+
+Views
+=====
+
+Every file is named after its level (``LEVEL`` below). The runs are listed
+in ``runs/runs.csv``. Runs tile-signoff-2 and top-signoff-3 are the release
+run of commit 8cf6972, whose layouts the later runs read unchanged.
+
+============ ============================ ============================== ================= ===================================
+View         File                         Written by                     Run               Check
+============ ============================ ============================== ================= ===================================
+GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-2,   sign-off's DRC and LVS, passed in
+                                          final DEF, the tiles merged    top-signoff-3     both runs
+                                          into the top
+LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-2,   tile: every stage of the top and
+                                                                         top-signoff-3     the top's sign-off read it; top:
+                                                                                           none
+netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-2,   the scan shift check (tile, on the
+                                          the netlist stage, which       top-views-1       release run) and the views check,
+                                          leaves out taps and fill                         which links and times both
+Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-2,   tile: the top's flow and sign-off
+             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-3     time the tiles with it; top: none
+             ``LEVEL_FF.lib``             functional constraints
+                                          without a driving cell
+SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-2,   the views check reads it; sign-off
+             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-3     extracts its own
+             ``LEVEL_rctyp.spef`` (TT)
+SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-views-1,     the views check
+             ``LEVEL.shift.sdc``          constraint generator           top-views-1
+============ ============================ ============================== ================= ===================================
+
+The netlists are scan-inserted, with every chain stitched. The top's GDS
+holds the tiles' layouts and each SRAM as an empty cell, because the kit has
+no layout for the SRAM.
+
+The three SPEF files of a level are the same extraction, byte for byte. The
+ASAP7 kit has one set of extraction rules, so its max RC, min RC and typical
+extractions are one and the same, and no scale factor is applied. Pair
+``rcmax`` with SS, ``rcmin`` with FF and ``rctyp`` with TT.
+
+
+Constraints
+===========
+
+There is one SDC file for each mode, func and shift. It is written by
+``flow/handoff_sdc.tcl`` from the committed constraints of the mode, and it
+says so in its first lines. The committed files count every port delay from
+the register whose clock arrival is nearest the mean, through the sign-off
+helper. The hand-off files state that arrival as figures instead and source
+no other file, so you can read them anywhere.
+
+The port delays differ by corner. Before you read a file, you set the Tcl
+variable ``sma_corner`` to SS, TT or FF, and the file stops with an error
+if it is not set::
+
+    set sma_corner SS
+    read_sdc sma_top.func.sdc
+
+A session that times several corners reads the file once for each of them.
+
+Port budgets count from the mean clock arrival at the level's own
+registers. As in sign-off, where the helper names the register nearest that
+mean as the reference of every port delay, the figures are the early and
+late clock arrival at that register, with the mean beside them. Macros and
+clock gates are not counted as registers. Setup checks take the arrival
+late and hold checks early, so each input delay adds that figure to the
+budget and each output delay subtracts it. OpenSTA measures them on the
+final netlist and the level's own extracted parasitics, one mode and corner
+in each session, and the file names the reference register of each corner.
+
+In shift mode the timer passes no clock through a clock gate whose scan
+enable is held at 1. The registers behind gates then have no arrival, so
+the shift figures count the ungated registers alone, as sign-off does. The
+top has 275 of them, and the one nearest their mean stands 3 ps after it at
+SS.
+
+========= ======= ====== ========== ========= ========== =========
+Level     Mode    Corner Registers  Mean (ps) Early (ps) Late (ps)
+========= ======= ====== ========== ========= ========== =========
+sma_tile  func    SS     5,412      211.315   192.369    230.257
+sma_tile  func    TT     5,412      156.301   143.769    168.831
+sma_tile  func    FF     5,412      125.713   115.261    136.165
+sma_tile  shift   SS     151        210.947   193.772    228.339
+sma_tile  shift   TT     151        155.228   142.940    167.511
+sma_tile  shift   FF     151        124.039   114.369    133.713
+sma_top   func    SS     5,995      525.010   487.832    562.187
+sma_top   func    TT     5,995      382.483   355.045    409.920
+sma_top   func    FF     5,995      302.767   281.853    323.678
+sma_top   shift   SS     275        508.161   475.647    546.719
+sma_top   shift   TT     275        369.169   345.515    395.966
+sma_top   shift   FF     275        291.145   272.369    311.449
+========= ======= ====== ========== ========= ========== =========
+
+The figures are those of runs tile-views-1 and top-views-1. The top's
+figures at SS and FF are estimates (see below).
+
+
+Estimates
+=========
+
+The metadata SRAM has a typical timing view only, which stands in at every
+corner with its cell delays derated 10% each way. No arc of the top's
+Liberty views passes through an SRAM, because every port of the top is
+registered at the boundary. The top's branch of the clock tree drives the
+SRAMs' clock pins as well, though, with the load of their typical view. The
+top's clock arrival at SS and FF in its SDC files and the clock latency in
+its SS and FF Liberty views are therefore estimates, and so is every slack
+of the top that the views check reports, since the worst paths may start or
+end at an SRAM.
+
+
+The views check
+===============
+
+``make views-check`` times each level at SS on its final netlist and
+parasitics twice, once under the committed constraints and once under the
+hand-off ones, in sessions of OpenSTA. It passes when the hand-off
+file sources no other file, every name in it matches an object, the same
+ports have delays, and the worst setup and hold slack, overall and at the
+inputs and outputs, agree within 1 ps. ``make views-check-fault`` feeds the
+generator a corner without a measured arrival, and the check a file with a
+budget 5 ps too long and a port name that matches nothing. Both must fail.
+
+In runs tile-views-1 and top-views-1 every item passed, and the hand-off
+files gave the slack of the committed ones within 0.001 ps. These figures
+come from the layout's own extraction, and sign-off's, from its own, are in
+the README. The top's are estimates.
+
+========= ====== ================ ===============
+Level     Mode   Setup at SS (ps) Hold at SS (ps)
+========= ====== ================ ===============
+sma_tile  func   20.205           26.923
+sma_tile  shift  5,745.108        31.571
+sma_top   func   13.660           28.977
+sma_top   shift  5,424.936        27.121
+========= ====== ================ ===============
