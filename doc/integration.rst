@@ -251,9 +251,12 @@ figure rests on the estimated SRAM power.
 Views
 =====
 
-The hand-off files, their corners and modes, and the make target that builds
-them are listed in :doc:`views`. Setup and hold are timed at SS (0.63 V,
-100 C), and hold also at FF (0.77 V, 0 C).
+``make views`` builds the GDS, LEF, scan-inserted netlist, Liberty, SPEF and
+SDC files of both levels from the final routed databases. The Hand-off views
+document lists each file with the run that wrote it and the check that
+covers it, and it tells you how to read the constraints, which state their
+port delays by corner. Timing is closed at SS (0.63 V, 100 C) for setup and
+hold, and at FF (0.77 V, 0 C) for hold.
 
 The metadata SRAMs are the abstract 256x32 macro of the ASAP7 platform, with
 one typical timing corner. Every figure that passes through them is an estimate,

@@ -182,3 +182,14 @@ top-feed-points-check: $(TOP_BUILD)/final.def flow/top/feed_points.py
 	    echo "PASS  feed points of signoff/$$config.toml"; \
 	  else echo "FAIL  feed points of signoff/$$config.toml differ from the final DEF's"; exit 1; fi; \
 	done
+
+# Netlist for the chip, without the taps and fill that the final stage's
+# netlist keeps
+$(TOP_STAMPS)/netlist: $(TOP_BUILD)/final.odb $(TOP_SESSION_VIEWS) flow/top/netlist.tcl $(TOP_SESSION) top-always
+	$(call top_stamp,$(LAYOUT_VERSION))
+
+$(TOP_OWN_VIEWS)/$(TOP).v: $(TOP_STAMPS)/netlist
+	@mkdir -p $(@D) $(TOP_LOGS)
+	rm -f $@
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/netlist.tcl,$(TOP_LOGS)/netlist.log)
+	test -s $@
