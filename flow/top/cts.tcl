@@ -144,8 +144,7 @@ foreach iterm [$clock getITerms] {
 # the row channel next above it.
 set trunk [clock_buffer clock_trunk_buffer BUFx16f_ASAP7_75t_L $middle_x [lindex $channel_rows 0]]
 set branch [clock_buffer clock_branch_buffer BUFx4_ASAP7_75t_L [expr {$pin_x + 4.0}] [expr {$pin_y - 6.0}]]
-set input_branch [clock_buffer clock_input_branch_buffer BUFx4_ASAP7_75t_L [expr {$pin_x - 4.0}] [expr {$pin_y - 6.0}]]
-clock_net clock_root $root [lmap inst [list $trunk $branch $input_branch] {$inst findITerm A}]
+clock_net clock_root $root [lmap inst [list $trunk $branch] {$inst findITerm A}]
 set centre [clock_buffer clock_centre_buffer BUFx16f_ASAP7_75t_L $middle_x [lindex $channel_rows 1]]
 clock_net clock_trunk $trunk [list [$centre findITerm A]]
 
@@ -260,9 +259,34 @@ set tap_y [expr {($band_bottom + $band_top) / 2}]
 set tap [clock_buffer clock_tap_buffer BUFx12f_ASAP7_75t_L $middle_x $tap_y]
 clock_net clock_branch $branch [list [$tap findITerm A]]
 set top_net [clock_net clock_top $tap $top_pins]
-set input_tap [clock_buffer clock_input_tap_buffer BUFx12f_ASAP7_75t_L [expr {$middle_x - 8.0}] $tap_y]
-clock_net clock_input_branch $input_branch [list [$input_tap findITerm A]]
-set input_net [clock_net clock_input $input_tap $input_pins]
+
+# The input registers stand in three groups, the activation registers
+# along the west edge, the weight registers under the north pins and the
+# few of r_ready at the east end. Each group has a branch and a compact
+# tree of its own, with its tap amid its registers. One tree over all of
+# them ran mostly in wire, which does not speed up at FF as the cells do:
+# aimed 20 ps before the rest of the top at SS, it came 40 ps after it at
+# FF (run top-route-17).
+set die_width [microns [[$block getDieArea] dx]]
+set groups {}
+foreach pin $input_pins {
+  lassign [pin_center $pin] x y
+  set group [expr {$x < $die_width / 3 ? "west" : ($x > 2 * $die_width / 3 ? "east" : "north")}]
+  dict lappend groups $group [list $pin $x $y]
+}
+set input_nets {}
+dict for {group members} $groups {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {max($band_bottom + 2.0, min($band_top - 2.0, [tcl::mathop::+ {*}$ys] / [llength $ys]))}]
+  set group_branch [clock_buffer clock_input_${group}_branch_buffer BUFx4_ASAP7_75t_L $pin_x [expr {$pin_y - 6.0}]]
+  [$group_branch findITerm A] connect [$block findNet clock_root]
+  set group_tap [clock_buffer clock_input_${group}_tap_buffer BUFx12f_ASAP7_75t_L $x $y]
+  clock_net clock_input_${group}_branch $group_branch [list [$group_tap findITerm A]]
+  lappend input_nets [clock_net clock_input_$group $group_tap [lmap member $members {lindex $member 0}]]
+  puts [format "Input registers' %s group: %d clock pins, tap at %.1f, %.1f um" $group [llength $members] $x $y]
+}
 
 # Route the designed nets at twice the width and spacing. Sign-off's
 # extraction puts a long wire's coupling at its far end, which read the
@@ -311,7 +335,7 @@ clock_tree_synthesis \
   -clk_nets $gated \
   -buf_list $tree_cells \
   {*}$::env(TOP_GATED_TREE_OPTIONS)
-foreach net [list $top_net $input_net] {
+foreach net [list $top_net {*}$input_nets] {
   clock_tree_synthesis \
     -clk_nets [$net getName] \
     -buf_list $tree_cells \

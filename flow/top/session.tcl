@@ -332,6 +332,10 @@ proc delay_branches {estimate} {
   set top_target [expr {[tile_flop_arrival] + $::top_flop_offset}]
   delay_branch "Top branch" clock_branch_buffer clock_tap_buffer clock_branch clock_delay \
     {branch_arrival clock_tap_buffer} $top_target $estimate
-  delay_branch "Input registers' branch" clock_input_branch_buffer clock_input_tap_buffer clock_input_branch \
-    clock_input_delay {branch_arrival clock_input_tap_buffer} [expr {$top_target - $::input_register_lead}] $estimate
+  foreach group {west north east} {
+    if {[[ord::get_db_block] findInst clock_input_${group}_tap_buffer] eq "NULL"} continue
+    delay_branch "Input registers' $group branch" clock_input_${group}_branch_buffer clock_input_${group}_tap_buffer \
+      clock_input_${group}_branch clock_input_${group}_delay {branch_arrival clock_input_${group}_tap_buffer} \
+      [expr {$top_target - $::input_register_lead}] $estimate
+  }
 }
