@@ -110,10 +110,15 @@ Neighbours' clock
 -----------------
 
 You must balance the flops of the second engine and of the shared buffer that
-face the ports to 590 ps at SS. At FF the block assumes that your tree scales
-with the corner as its own does, and it checks port hold against 590 ps scaled
-by the FF to SS ratio of its port registers. If your FF latency differs, give it
-to the owners of the block, because port hold depends on it.
+face the ports to 590 ps at SS. At FF their clock must arrive between 320 and
+370 ps after the ``clk`` pin. The range is 590 ps scaled by the FF to SS ratio
+of this block's own tree (about 0.58), with about 8% either side. The block
+meets port setup and hold at both ends of the range. Its stream outputs hold
+their value until at least 70 ps after the block's own mean clock arrival at
+FF, which covers the upper end, and its input registers see the clock before
+that mean, so that data launched at the lower end still meets their hold. If
+your FF latency lies outside the range, give it to the owners of the block,
+because port hold depends on it.
 
 
 Port timing
@@ -210,23 +215,20 @@ Power
 =====
 
 The block uses M1 to M7, and its power pins are the VDD and VSS straps on M7.
-The supply enters where your M8 straps cross them.
-
-====== ===== ====== ========= ======== ========================== =================
-Net    Layer Straps Width     Pitch    First strap (x of centre)  Extent in y
-====== ===== ====== ========= ======== ========================== =================
-VDD    M7    39     0.544 um  11.88 um 12.020 um                  1.071 to 389.889
-VSS    M7    39     0.544 um  11.88 um 6.080 um                   1.071 to 389.889
-====== ===== ====== ========= ======== ========================== =================
+The supply enters where your M8 straps cross them. Over the tiles a VDD and a
+VSS strap stand every 11.88 um. Over the north band, above y = 308.88 um, three
+more straps stand between each two, so that each rail has a strap about every
+3 um there.
 
 The static IR drop of the block is analysed with your M8 grid assumed as
-horizontal straps over the whole block, a VDD strap at y = 20 + 40n um and a VSS
-strap at y = 40 + 40n um from the lower edge of the block. Each crossing with an
-M7 strap of the same net is an ideal feed point. The last VSS strap then lies
-31 um below the north edge, where the band draws most current. If your straps
-have another pitch or offset, the feed points move, and the drop must be
-computed again with your positions. Your grid on M8 and above is not part of
-the budget below.
+horizontal straps over the whole block, a VDD and a VSS strap every 40 um, each
+midway between two of the other rail. Each crossing with an M7 strap of the
+same net is an ideal feed point. Your offset is free: the block's drop is
+checked with the last VSS strap 40 um below the north edge (the sign-off run)
+and with the last VDD strap there (a second IR run), which are the worst
+places for each rail, because the band draws most current. Your grid on M8
+and above is not part of the budget below. If your straps have a pitch of more
+than 40 um, the drop must be computed again with your positions.
 
 The limit is 3% of the supply per rail. Because the drops of the two levels
 add, 2% of it belongs to the grid of the top and 1% to the grid inside a tile.

@@ -31,7 +31,7 @@ tile-final-3,2026-12-20,a56e63d,sma_tile,final,29.6,0.0,2.8,0,,21977,4029,core s
 tile-final-4,2026-12-20,uncommitted,sma_tile,final,26.2,0.0,5.2,0,,22108,4042,hold margin of 10 ps at the tree and after global route (was 5); routed core 56.52% full; sign-off slack run: setup +26.2 ps at SS and hold +5.2 ps at FF; Vt SLVT 7.3% RVT 76.8%; see tile-final-3.rst
 top-route-6,2026-12-20,uncommitted,sma_top,final,-17.3,-1929.4,13.3,0,,67785,,root delay buffer (tiles' flops at 506 ps at the tree) and the 926 port registers on a branch of their own 35 ps after the tiles' mean; setup repair without threshold swaps (SLVT 19.9%); setup missed at the activation inputs behind hold padding; not signed off; see top-route-6.rst
 top-route-7,2026-12-20,89eecac,sma_top,final,31.8,0.0,13.3,0,,65125,,root delay (tiles' flops at 505 ps at the tree) and the top at the tiles' mean; flat: latest flop 552.3 ps; skew 35.3 ps at SS; port registers 523.6 to 545.2 ps (all under 560); port timing against the neighbours: input setup -30.0 ps at SS; the rest passes; SLVT 20.7%
-top-route-8,2026-12-20,uncommitted,sma_top,final,23.1,0.0,9.1,0,,64701,,tiles' flops at 539 ps at the tree and the top 10 ps after them; flat: latest flop 585.1 ps; skew 33.2 ps at SS and 38.5 ps at FF; port registers 557.7 to 581.2 ps (21 of 926 under 560); port timing: input setup -4.9 ps at SS; the rest passes; SLVT 20.7%; sign-off's slack, electrical and clock checks alone passed (setup +22.0 ps, hold +9.4 ps)
+top-route-8,2026-12-20,uncommitted,sma_top,final,23.1,0.0,9.1,0,,64701,,tiles' flops at 539 ps at the tree and the top 10 ps after them; flat: latest flop 585.1 ps; skew 33.2 ps at SS and 38.5 ps at FF; port registers 557.7 to 581.2 ps (21 of 926 under 560); port timing: input setup -4.9 ps at SS; the rest passes; SLVT 20.7%; sign-off's slack; electrical and clock checks alone passed (setup +22.0 ps; hold +9.4 ps)
 top-route-9,2026-12-20,uncommitted,sma_top,final,16.1,0.0,12.5,0,,65041,,tiles' flops aimed at 538 ps with each root buffer sized; the top's latest flop at 592.3 ps late-derated in the layout's extracted timing: over the 590 ps limit; targets lowered to 532 ps and 6 ps
 top-route-10,2026-12-20,uncommitted,sma_top,global route,,,,0,,,,tiles' flops aimed at 532 ps but 542 ps reached (the root buffers sized once); as late as top-route-9 at global route; stopped; the root now sizes its buffers until within 3 ps
 top-route-11,2026-12-20,8cf6972,sma_top,final,18.0,0.0,11.5,0,,64723,,tiles' flops at 537 ps at the tree and the top 8 ps after them; latest top flop 581.8 ps late-derated in the layout's extracted timing; SLVT 20.8%; the settings of the release run; see top-route-8.rst
@@ -41,3 +41,11 @@ top-route-12,2026-12-21,uncommitted,sma_top,final,1.4,0.0,12.0,0,,65267,,trial: 
 share-check-1,2026-12-21,f84e3ad,sma_tile sma_top,final,,,,,,,,flow code shared by both levels and both levels rebuilt from RTL: every DEF and every netlist identical to the release run; tile GDS identical and top GDS identical but for its dates; tile setup +19.5 ps at SS and hold +5.7 ps at FF; top +18.0 ps and +11.5 ps; see share-check-1.rst
 tile-views-1,2026-12-21,0df6a28,sma_tile,views,,,,,,,,hand-off views from tile-signoff-2's layout; SDC by mode with the reference register's arrival measured by the open timer (func at SS: mean 211.3 ps; early 192.4; late 230.3); views check at SS: 18 items pass and worst slack as under the committed SDC within 0.001 ps; see top-views-1.rst
 top-views-1,2026-12-21,0df6a28,sma_top,views,,,,,,,,hand-off views from top-signoff-3's layout; netlist without taps and fill; SDC by mode (func at SS: mean 525.0 ps; early 487.8; late 562.2; shift counts 275 ungated registers); views check at SS: 18 items pass; the registers' mean spread had missed setup by 1.1 ps; see top-views-1.rst
+top-ir-1,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,release layout with the M7 straps doubled over the band (not routed around); chip's last VSS strap 40 um below the north edge: VSS 2.03% and VDD 1.15%; see top-ir-3.rst
+top-ir-2,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,release layout with four times the M7 straps over the band; last VSS strap 40 um below the north edge: VSS 1.59% and VDD 0.72%; see top-ir-3.rst
+top-ir-3,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,as top-ir-2 with the last VDD strap 40 um below the north edge: VDD 1.15% and VSS 1.13%; see top-ir-3.rst
+top-route-13,2026-12-21,uncommitted,sma_top,final,17.6,0.0,-1.6,0,,65258,9765,clock branches split at the root (tiles' trunk; top; input registers 20 ps early); band straps doubled; flow extraction: tile pins 306.6 to 319.1 ps (row 1 11 ps late); top flops 526 to 566 ps; latest top flop 606.2 ps late-derated; see top-route-17.rst
+top-route-14,2026-12-21,uncommitted,sma_top,final,-3.4,-3.4,13.0,0,,59228,9104,trial: the top's clock gates on a branch of their own and every clock cell LVT; branches aimed again at global route; top flops 525 to 576 ps; the gates' branch 17 ps before the flops' once extracted; dropped; see top-route-17.rst
+top-route-15,2026-12-21,uncommitted,sma_top,detailed route,,,,,,,,trial: H-tree nets at twice the width and spacing; trim buffers on rows 0 and 2; buffers off the M6 straps; stopped in detailed routing to drop the gates' branch
+top-route-16,2026-12-21,uncommitted,sma_top,final,5.8,0.0,6.1,0,,67303,9782,single top branch; LVT clock cells; H-tree rules and trims; band straps four times; outputs held for the neighbours at 370 ps FF; branches aimed again at global route: top flops 519 to 589 ps and latest 631 ps late-derated; sign-off slack: setup +16.8 ps at SS and hold -1.7 ps at FF (rst_n to ports_enable); sign-off reads tile pins 11 to 21 ps later than the flow; see top-route-17.rst
+top-route-17,2026-12-21,4fdea43,sma_top,final,-0.6,-0.6,10.7,0,,,,branches aimed at the tree stage only (tiles 487 ps; top 28 ps after); sign-off slack PASS (36 of 36 items); tile pins 310 to 325 ps in sign-off's extraction; latest top flop 571.2 ps in the flow's; port timing: input setup -30.6 ps at SS (a_data[414] behind five hold buffers): the one input tree ran 40 ps after the top at FF; see top-route-17.rst

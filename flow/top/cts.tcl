@@ -223,8 +223,10 @@ set gates {}
 foreach flop [stream_input_registers] {
   set clock_pin [$flop findITerm CLK]
   set driver NULL
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  if {[$clock_pin getNet] ne "NULL"} {
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
   }
   if {$driver ne "NULL" && [string match ICGx* [[$driver getMaster] getName]]} {
     dict lappend gates [$driver getName] [$flop getName]
@@ -316,10 +318,15 @@ estimate_parasitics -placement
 # net balances its sinks by the delay behind them only where that delay
 # already stands. The tree builder would otherwise delay some trees by up
 # to 300 ps to spare hold buffers on paths between them, which breaks the
-# insertion limit, so it keeps every tree as early as it can be.
+# insertion limit, so it keeps every tree as early as it can be. Each
+# clock gate is made LVT first, as the whole tree ends up, so that the
+# choice sees the gate's own drive.
 set gated {}
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} continue
+  if {[regexp {^ICG(\w+)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
+  }
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   set slew [get_property [get_pins [string map {\\ {}} [$inst getName]]/GCLK] slew_max]
@@ -415,6 +422,12 @@ report_clock_arrival tree
 # SLVT from 19% to 29% of the cells, over the specification's 28%.
 repair_timing -setup -setup_margin 10 -skip_vt_swap
 allow_hold_cells
+
+# Leave the inputs' hold to the routing stage. This stage's estimate put
+# the weight registers up to 70 ps later against the block's mean than
+# the extracted layout did, and the hold cells that it added cost the
+# inputs their setup against the neighbours (run top-route-19).
+set_false_path -hold -from [get_ports {w_valid w_type[*] w_data[*] a_valid a_data[*] r_ready rst_n}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
