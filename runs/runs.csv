@@ -49,3 +49,6 @@ top-route-14,2026-12-21,uncommitted,sma_top,final,-3.4,-3.4,13.0,0,,59228,9104,t
 top-route-15,2026-12-21,uncommitted,sma_top,detailed route,,,,,,,,trial: H-tree nets at twice the width and spacing; trim buffers on rows 0 and 2; buffers off the M6 straps; stopped in detailed routing to drop the gates' branch
 top-route-16,2026-12-21,uncommitted,sma_top,final,5.8,0.0,6.1,0,,67303,9782,single top branch; LVT clock cells; H-tree rules and trims; band straps four times; outputs held for the neighbours at 370 ps FF; branches aimed again at global route: top flops 519 to 589 ps and latest 631 ps late-derated; sign-off slack: setup +16.8 ps at SS and hold -1.7 ps at FF (rst_n to ports_enable); sign-off reads tile pins 11 to 21 ps later than the flow; see top-route-17.rst
 top-route-17,2026-12-21,4fdea43,sma_top,final,-0.6,-0.6,10.7,0,,,,branches aimed at the tree stage only (tiles 487 ps; top 28 ps after); sign-off slack PASS (36 of 36 items); tile pins 310 to 325 ps in sign-off's extraction; latest top flop 571.2 ps in the flow's; port timing: input setup -30.6 ps at SS (a_data[414] behind five hold buffers): the one input tree ran 40 ps after the top at FF; see top-route-17.rst
+top-route-18,2026-12-21,b721217,sma_top,clock tree,,,,,,,,input registers in groups by edge each aimed by its mean; stopped after the tree stage: the weight registers behind clock gates of 128 flops stood 33 ps after the top's mean at SS and took hold cells; see top-route-20.rst
+top-route-19,2026-12-21,b721217,sma_top,final,1.0,0.0,8.8,0,,60599,9105,input groups aimed by their latest register 8 ps before the top's mean; clock gates made LVT before the tree; flow extraction: top flops 489 to 528 ps; west inputs 450 to 463 ps (aimed at 504); port timing on the flow's parasitics: input setup -48.0 ps at SS (w_valid to the w_ready register); see top-route-20.rst
+top-route-20,2026-12-21,c4d2853,sma_top,final,-2.9,-13.9,9.4,0,,67856,9691,west inputs offset by 41 ps at the tree; inputs' hold repaired after global routing; flow extraction: top flops 484 to 528 ps and latest 566.2 ps late-derated; tile pins 276 to 287 ps; the global routes' estimate still read the west inputs 74 ps late and hold repair padded them: input setup -56.7 ps at SS against the neighbours (flow's parasitics); whole sign-off run top-signoff-4; see top-route-20.rst

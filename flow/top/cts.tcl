@@ -144,7 +144,8 @@ foreach iterm [$clock getITerms] {
 # the row channel next above it.
 set trunk [clock_buffer clock_trunk_buffer BUFx16f_ASAP7_75t_L $middle_x [lindex $channel_rows 0]]
 set branch [clock_buffer clock_branch_buffer BUFx4_ASAP7_75t_L [expr {$pin_x + 4.0}] [expr {$pin_y - 6.0}]]
-clock_net clock_root $root [lmap inst [list $trunk $branch] {$inst findITerm A}]
+set input_branch [clock_buffer clock_input_branch_buffer BUFx4_ASAP7_75t_L [expr {$pin_x - 4.0}] [expr {$pin_y - 6.0}]]
+clock_net clock_root $root [lmap inst [list $trunk $branch $input_branch] {$inst findITerm A}]
 set centre [clock_buffer clock_centre_buffer BUFx16f_ASAP7_75t_L $middle_x [lindex $channel_rows 1]]
 clock_net clock_trunk $trunk [list [$centre findITerm A]]
 
@@ -192,14 +193,14 @@ foreach row {0 1 2 3} driver $row_drivers {
   clock_net clock_row${row}_east $east $east_pins
 }
 
-# Registers that take a stream input or the reset through buffers alone,
-# and the clock gates whose flops are all such registers. They get a
-# branch of their own, which the tree places before the rest of the top,
-# so that their inputs need no hold padding against the neighbours' clock.
+# Registers that take a stream input through buffers alone, and the clock
+# gates whose flops are all such registers. They get a branch of their
+# own, which the tree places before the rest of the top, so that their
+# inputs need no hold padding against the neighbours' clock.
 proc stream_input_registers {} {
   set found {}
   foreach port [$::block getBTerms] {
-    if {![regexp {^(w_valid|w_type|w_data|a_valid|a_data|r_ready|rst_n)$|^(w_type|w_data|a_data)\[} [$port getName]]} continue
+    if {![regexp {^(w_valid|w_type|w_data|a_valid|a_data|r_ready)} [$port getName]]} continue
     set nets [list [$port getNet]]
     while {[llength $nets] > 0} {
       set net [lindex $nets 0]
@@ -223,10 +224,8 @@ set gates {}
 foreach flop [stream_input_registers] {
   set clock_pin [$flop findITerm CLK]
   set driver NULL
-  if {[$clock_pin getNet] ne "NULL"} {
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver ne "NULL" && [string match ICGx* [[$driver getMaster] getName]]} {
     dict lappend gates [$driver getName] [$flop getName]
@@ -251,7 +250,7 @@ foreach pin $top_pins {
   if {[lsearch -exact $input_pins $pin] < 0} { lappend others $pin }
 }
 set top_pins $others
-puts "Input registers: $input_registers behind [llength $input_pins] clock pins"
+puts "Stream input registers: $input_registers behind [llength $input_pins] clock pins"
 
 # Taps of the top's branches in the middle of the band, whose nets the
 # tree builder takes as roots
@@ -261,34 +260,9 @@ set tap_y [expr {($band_bottom + $band_top) / 2}]
 set tap [clock_buffer clock_tap_buffer BUFx12f_ASAP7_75t_L $middle_x $tap_y]
 clock_net clock_branch $branch [list [$tap findITerm A]]
 set top_net [clock_net clock_top $tap $top_pins]
-
-# The input registers stand in three groups, the activation registers
-# along the west edge, the weight registers under the north pins and the
-# few of r_ready at the east end. Each group has a branch and a compact
-# tree of its own, with its tap amid its registers. One tree over all of
-# them ran mostly in wire, which does not speed up at FF as the cells do:
-# aimed 20 ps before the rest of the top at SS, it came 40 ps after it at
-# FF (run top-route-17).
-set die_width [microns [[$block getDieArea] dx]]
-set groups {}
-foreach pin $input_pins {
-  lassign [pin_center $pin] x y
-  set group [expr {$x < $die_width / 3 ? "west" : ($x > 2 * $die_width / 3 ? "east" : "north")}]
-  dict lappend groups $group [list $pin $x $y]
-}
-set input_nets {}
-dict for {group members} $groups {
-  set xs [lmap member $members {lindex $member 1}]
-  set ys [lmap member $members {lindex $member 2}]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {max($band_bottom + 2.0, min($band_top - 2.0, [tcl::mathop::+ {*}$ys] / [llength $ys]))}]
-  set group_branch [clock_buffer clock_input_${group}_branch_buffer BUFx4_ASAP7_75t_L $pin_x [expr {$pin_y - 6.0}]]
-  [$group_branch findITerm A] connect [$block findNet clock_root]
-  set group_tap [clock_buffer clock_input_${group}_tap_buffer BUFx12f_ASAP7_75t_L $x $y]
-  clock_net clock_input_${group}_branch $group_branch [list [$group_tap findITerm A]]
-  lappend input_nets [clock_net clock_input_$group $group_tap [lmap member $members {lindex $member 0}]]
-  puts [format "Input registers' %s group: %d clock pins, tap at %.1f, %.1f um" $group [llength $members] $x $y]
-}
+set input_tap [clock_buffer clock_input_tap_buffer BUFx12f_ASAP7_75t_L [expr {$middle_x - 8.0}] $tap_y]
+clock_net clock_input_branch $input_branch [list [$input_tap findITerm A]]
+set input_net [clock_net clock_input $input_tap $input_pins]
 
 # Route the designed nets at twice the width and spacing. Sign-off's
 # extraction puts a long wire's coupling at its far end, which read the
@@ -318,15 +292,10 @@ estimate_parasitics -placement
 # net balances its sinks by the delay behind them only where that delay
 # already stands. The tree builder would otherwise delay some trees by up
 # to 300 ps to spare hold buffers on paths between them, which breaks the
-# insertion limit, so it keeps every tree as early as it can be. Each
-# clock gate is made LVT first, as the whole tree ends up, so that the
-# choice sees the gate's own drive.
+# insertion limit, so it keeps every tree as early as it can be.
 set gated {}
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} continue
-  if {[regexp {^ICG(\w+)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> size]} {
-    $inst swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
-  }
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   set slew [get_property [get_pins [string map {\\ {}} [$inst getName]]/GCLK] slew_max]
@@ -342,7 +311,7 @@ clock_tree_synthesis \
   -clk_nets $gated \
   -buf_list $tree_cells \
   {*}$::env(TOP_GATED_TREE_OPTIONS)
-foreach net [list $top_net {*}$input_nets] {
+foreach net [list $top_net $input_net] {
   clock_tree_synthesis \
     -clk_nets [$net getName] \
     -buf_list $tree_cells \
@@ -422,12 +391,6 @@ report_clock_arrival tree
 # SLVT from 19% to 29% of the cells, over the specification's 28%.
 repair_timing -setup -setup_margin 10 -skip_vt_swap
 allow_hold_cells
-
-# Leave the inputs' hold to the routing stage. This stage's estimate put
-# the weight registers up to 70 ps later against the block's mean than
-# the extracted layout did, and the hold cells that it added cost the
-# inputs their setup against the neighbours (run top-route-19).
-set_false_path -hold -from [get_ports {w_valid w_type[*] w_data[*] a_valid a_data[*] r_ready rst_n}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

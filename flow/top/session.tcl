@@ -174,8 +174,8 @@ proc clock_branch_of {iterm} {
 }
 
 # Mean clock arrival at SS of the top's flops, clock gates and SRAMs behind
-# one tap buffer, or the latest with the word latest
-proc branch_arrival {tap {statistic mean}} {
+# one tap buffer
+proc branch_arrival {tap} {
   set block [ord::get_db_block]
   set times {}
   dict for {pin time} [dict get [::clock_arrival::sinks clk] SS] {
@@ -191,9 +191,6 @@ proc branch_arrival {tap {statistic mean}} {
     }
   }
   if {[llength $times] == 0} { error "no flops behind $tap" }
-  if {$statistic eq "latest"} {
-    return [tcl::mathfunc::max {*}$times]
-  }
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
@@ -306,22 +303,13 @@ proc delay_branch {label driver tap net prefix measure target estimate} {
 # of extraction about 7 ps earlier than this estimate, and their latest
 # flop lies about 25 ps after their mean. They aim 28 ps after the tiles'
 # estimate, at 515 ps, so that their latest flop stays near 575 ps too.
-# The latest of the registers that take the stream inputs aims 8 ps
-# before the mean of the rest of the top: the neighbours' data, which
-# sign-off lets change at that mean, then reaches every input register
-# after its own clock at FF, so none needs hold padding, which would cost
-# its setup at SS (design review R14). Aimed by their mean, 20 ps early,
-# the weight registers behind clock gates of 128 flops came 33 ps after
-# the top's mean at SS (run top-route-18).
+# The registers that take the stream inputs aim 20 ps before the rest of
+# the top: the neighbours' data then reaches them after their own clock
+# at FF, so they need no hold padding, which would cost their setup at
+# SS (design review R14).
 set tile_flop_target 487.0
 set top_flop_offset 28.0
-set input_register_lead 8.0
-
-# Offsets of the input registers' groups at the tree stage, in ps. The
-# extracted layout read the west group's long delay chain 41 ps faster
-# against the rest of the top than this stage's estimate, and the north
-# group's as estimated (run top-route-19).
-set input_group_offsets {west 41.0 north 0.0 east 0.0}
+set input_register_lead 20.0
 
 # Offsets of rows 0 and 2 against rows 1 and 3 at the tree stage, in ps,
 # for the trim buffers of flow/top/cts.tcl. Rows 1 and 3 reach their
@@ -344,10 +332,6 @@ proc delay_branches {estimate} {
   set top_target [expr {[tile_flop_arrival] + $::top_flop_offset}]
   delay_branch "Top branch" clock_branch_buffer clock_tap_buffer clock_branch clock_delay \
     {branch_arrival clock_tap_buffer} $top_target $estimate
-  foreach group {west north east} {
-    if {[[ord::get_db_block] findInst clock_input_${group}_tap_buffer] eq "NULL"} continue
-    delay_branch "Input registers' $group branch" clock_input_${group}_branch_buffer clock_input_${group}_tap_buffer \
-      clock_input_${group}_branch clock_input_${group}_delay [list branch_arrival clock_input_${group}_tap_buffer latest] \
-      [expr {$top_target - $::input_register_lead + [dict get $::input_group_offsets $group]}] $estimate
-  }
+  delay_branch "Input registers' branch" clock_input_branch_buffer clock_input_tap_buffer clock_input_branch \
+    clock_input_delay {branch_arrival clock_input_tap_buffer} [expr {$top_target - $::input_register_lead}] $estimate
 }
