@@ -80,31 +80,35 @@ Clock
 
 The block has one clock, ``clk``, and no asynchronous domain. It runs at
 1.125 GHz (889 ps) in operation and at 100 MHz in scan shift. From a root
-buffer under the pin, a trunk runs down into the tile array and an H-tree
-reaches the sixteen tile clock pins. A separate balanced branch feeds the flops
-and SRAMs of the top, which hold every port register.
+buffer under the pin, three branches leave, each with a delay chain of its
+own: a trunk down into the tile array, where an H-tree reaches the sixteen
+tile clock pins, a branch for the flops, clock gates and SRAMs of the top,
+which hold every port register, and a branch for the registers that take a
+stream input, which see the clock a little before the rest of the top.
 
 Every flop must see the clock at most 590 ps after the ``clk`` pin at SS, late
-derate included, and the port registers are aimed at 560 to 590 ps. The table
-gives the clock arrival at the flops, measured flat across the hierarchy with
-sign-off's parasitics by the project's clock tree check on the release run.
-Each arrival is the late one, with the 5% OCV derate.
+derate included. The table gives the clock arrival at the flops, measured flat
+across the hierarchy with sign-off's parasitics by the project's clock tree
+check (run top-signoff-4 and its own checks; the layout equals that of run
+top-route-17). Each arrival is the late one, with the 5% OCV derate.
 
 ========================= ================ ========================= =========================
 Figure                    Target           SS                        FF
 ========================= ================ ========================= =========================
-latest flop               590 ps at SS     606.8 ps, missed          375.4 ps
-earliest flop                              554.9 ps                  317.0 ps
-port registers (926)      560 to 590 ps    560.4 to 583.0 ps,        318.1 to 337.7 ps,
-                          at SS            mean 571.8 ps             mean 330.2 ps
-skew across all flops     100 ps           51.9 ps                   58.4 ps
+latest flop               590 ps at SS     574.1 ps (a top flop)     352.7 ps
+earliest flop                              489.1 ps                  291.4 ps
+mean of all flops                          545.6 ps                  335.9 ps
+input registers (926)                      489.1 to 555.8 ps,        291.4 to 320.3 ps,
+                                           mean 511.7 ps             mean 303.9 ps
+output registers (35)                      529.5 to 555.8 ps,        306.7 to 320.3 ps,
+                                           mean 547.6 ps             mean 316.4 ps
+skew across all flops     100 ps           85.0 ps                   61.3 ps
 ========================= ================ ========================= =========================
 
-The latest flop lies in tile 4, and the flops of tiles 4 to 7, the second
-tile row from the north, see the clock about 25 ps later than those of the
-other tiles at SS. The tree was aimed with the layout's own extraction, which
-put the latest flop at 582.6 ps (run top-route-11). Sign-off's extraction of
-the same layout reads the clock later.
+The sixteen tiles' mean arrivals lie between 538.8 and 553.4 ps at SS, and
+the top's own flops spread 85.0 ps, from the input registers to the column
+registers of the activation port.
+
 
 Neighbours' clock
 -----------------
@@ -135,25 +139,28 @@ All stream outputs come straight from registers and all stream inputs go
 straight into registers, so there is no combinational path through the block.
 The block needs no hold from you beyond a minimum delay of 0 at its inputs.
 
-Sign-off counts the shares from the mean clock arrival at the port registers
-of the block. The project's port timing check times them once more against an
-ideal clock at the latency of your flops, which it takes as 590.0 ps at SS and
-341.8 ps at FF, as described under Neighbours' clock. The table gives the worst
-slack of each direction on the release run. There the port registers saw the
-clock at a mean of 532.9 ps at SS and 308.7 ps at FF, midway between early and
-late arrival.
+Sign-off counts the shares from the mean clock arrival at the registers of
+the block. The project's port timing check times them once more against an
+ideal clock at the latency of your flops, 590 ps at SS and both ends of the
+range under Neighbours' clock at FF. The table gives the worst slack of each
+direction (run top-signoff-4). There the port registers saw the clock at a
+mean of 476.7 ps at SS and 284.1 ps at FF, midway between early and late
+arrival.
 
-================ ================================= ===========
-Check            SS                                FF
-================ ================================= ===========
-input setup      -2.7 ps (``a_data[124]``), missed +172.0 ps
-input hold       +135.6 ps                         +72.0 ps
-output setup     +159.0 ps                         +287.0 ps
-output hold      +108.6 ps                         +42.9 ps
-================ ================================= ===========
+================ ================================== =========== ===========
+Check            SS, 590 ps                         FF, 320 ps  FF, 370 ps
+================ ================================== =========== ===========
+input setup      -30.6 ps (``a_data[414]``), missed +192.5 ps   +142.5 ps
+input hold       +154.8 ps                          +64.3 ps    +114.3 ps
+output setup     +138.0 ps                          +260.4 ps   +310.4 ps
+output hold      +131.7 ps                          +84.9 ps    +34.9 ps
+================ ================================== =========== ===========
 
-The activation inputs miss setup at SS behind the hold buffers that the port
-budgets need at FF.
+The activation inputs miss setup at SS against your 590 ps, behind hold cells
+that the block's own port budgets asked for at FF. Until this is closed, your
+shared buffer must deliver the activations 31 ps earlier than its 445 ps
+share, or clock its flops no later than 559 ps at SS. The pending list of the
+sign-off configuration keeps this item with its cause.
 
 
 Reset
@@ -234,20 +241,26 @@ The limit is 3% of the supply per rail. Because the drops of the two levels
 add, 2% of it belongs to the grid of the top and 1% to the grid inside a tile.
 Each metadata SRAM is counted at 6 mW, an estimate.
 
-====== ====== ===== ============================== ===============
-Level  Rail   Limit Worst drop                     Run
-====== ====== ===== ============================== ===============
-top    VDD    2%    1.46% (10.2 mV)                top-signoff-3
-top    VSS    2%    2.45% (17.1 mV), missed        top-signoff-3
-tile   VDD    1%    0.36% (2.5 mV)                 tile-signoff-2
-tile   VSS    1%    0.31% (2.2 mV)                 tile-signoff-2
-====== ====== ===== ============================== ===============
+========== ====== ===== ============================ ===============
+Level      Rail   Limit Worst drop                   Run
+========== ====== ===== ============================ ===============
+top        VDD    2%    0.90% (last VSS strap 40 um  top-ir-4
+                        below the north edge)
+top        VSS    2%    1.60% (same)                 top-ir-4
+top        VDD    2%    1.22% (last VDD strap 40 um  top-ir-5
+                        below the north edge)
+top        VSS    2%    1.04% (same)                 top-ir-5
+tile       VDD    1%    0.36% (2.5 mV)               tile-signoff-2
+tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-2
+========== ====== ===== ============================ ===============
 
-The drops are percentages of the nominal 0.7 V. The top's worst VSS drop lies
-at the middle of the north edge, among the clock buffers under the clock pin.
-Sign-off puts the power of the block at 128.3 mW at TT on the testbench's
-workload run, with each tile counted from its own run (run top-signoff-3). The
-figure rests on the estimated SRAM power.
+The drops are percentages of the nominal 0.7 V, with the block's power at
+127 mW at TT on the testbench's workload run, each tile counted from its own
+run. The top's worst drops lie at the north edge between the two SRAMs, at
+x = 223.5 um (VSS) and 243.3 um (VDD), and in tile 5 for VDD with the VSS
+strap at its worst. The figure rests on the estimated SRAM power. Below y = 80 um the
+release run read 0.60% on VSS with a strap 40 um above the south edge; no
+run put a VDD strap 40 um above the south edge.
 
 
 Views

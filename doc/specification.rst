@@ -395,41 +395,42 @@ total                                            100 ps
 ================================================ =======
 
 The clock of the top is a designed tree. A root buffer under the ``clk`` pin
-feeds four branches, each with a delay chain of its own, so that nothing
+feeds three branches, each with a delay chain of its own, so that nothing
 delays the whole tree:
 
 =================== ======================================================
 Branch              Sinks
 =================== ======================================================
 tiles' trunk        the sixteen tile clock pins, through an H-tree
-top flops           the top's ungated flops and the two SRAMs
-top clock gates     the top's clock gates and the flops behind them
+top                 the top's flops, clock gates and SRAMs
 stream inputs       the registers that take a stream input through
-                    buffers alone, and their clock gates
+                    buffers alone, and the clock gates whose flops are
+                    all such registers
 =================== ======================================================
 
 The trunk runs down the central column channel to the H-tree, whose nets are
 routed at twice the width and spacing. The H-tree has cell rows only in the
 row channels, so rows 1 and 3 reach their drivers through one row pitch of
-M7 more than rows 0 and 2. Rows 0 and 2 take a trim buffer in its place, sized
-so that the rows arrive together. The designed buffers stand on cell rows that
-no M6 supply strap covers, so that their nets stay on M6 and M7.
+M7 more than rows 0 and 2. Rows 0 and 2 take a trim buffer in its place. The
+designed buffers stand on cell rows that no M6 supply strap covers, so that
+their nets stay on M6 and M7.
 
 The tiles' trunk is aimed so that the latest tile flop lies about 15 ps under
 the 590 ps cap in sign-off's extraction, since a tile's flops spread about
 35 ps above the tiles' mean. The top's flops, which hold every port register
 and set the mean that sign-off's port budgets count from, are aimed at 590 ps
-less their own late spread. The clock gates have a branch of their own because
-the tree builder does not balance the gated nets against the ungated flops,
-which spread the top's flops over 40 ps in one trial. The stream input
-registers are aimed 20 ps before the rest of the top (see Port register
-arrival). Every buffer and clock gate of the top's tree is LVT, so that the
-branches keep step between SS and FF. The delay chains are aimed on the
-layout's estimate after the tree and again after global routing, with offsets
-that sign-off's extraction was seen to add to the routed H-tree. Sign-off's
-extraction puts the coupling of a long wire at its far end, where the layout's
-own extraction spreads it along the wire, and read the tile clock pins 15 to
-28 ps later in the release run.
+less their own late spread. That spread is about 60 ps with the late derate,
+mostly from the trees behind the clock gates, which the tree builder does not
+balance against the ungated flops. The stream input registers are aimed 20 ps
+before the rest of the top (see Port register arrival). Every buffer and
+clock gate of the top's tree is LVT, so that the branches keep step between
+SS and FF. The delay chains are aimed once, on the layout's estimate after
+the tree, with offsets that the extracted layout and sign-off's extraction
+were seen to add (runs top-route-16 and top-route-17). The global routes'
+estimate read the H-tree 50 to 70 ps late, so the chains are not aimed again
+there. Sign-off's extraction puts the coupling of a long wire at its far end,
+where the layout's own extraction spreads it along the wire, and read the
+tile clock pins 15 to 28 ps later in the release run.
 
 Port timing
 -----------

@@ -41,9 +41,9 @@ top-route-12,2026-12-21,uncommitted,sma_top,final,1.4,0.0,12.0,0,,65267,,trial: 
 share-check-1,2026-12-21,f84e3ad,sma_tile sma_top,final,,,,,,,,flow code shared by both levels and both levels rebuilt from RTL: every DEF and every netlist identical to the release run; tile GDS identical and top GDS identical but for its dates; tile setup +19.5 ps at SS and hold +5.7 ps at FF; top +18.0 ps and +11.5 ps; see share-check-1.rst
 tile-views-1,2026-12-21,0df6a28,sma_tile,views,,,,,,,,hand-off views from tile-signoff-2's layout; SDC by mode with the reference register's arrival measured by the open timer (func at SS: mean 211.3 ps; early 192.4; late 230.3); views check at SS: 18 items pass and worst slack as under the committed SDC within 0.001 ps; see top-views-1.rst
 top-views-1,2026-12-21,0df6a28,sma_top,views,,,,,,,,hand-off views from top-signoff-3's layout; netlist without taps and fill; SDC by mode (func at SS: mean 525.0 ps; early 487.8; late 562.2; shift counts 275 ungated registers); views check at SS: 18 items pass; the registers' mean spread had missed setup by 1.1 ps; see top-views-1.rst
-top-ir-1,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,release layout with the M7 straps doubled over the band (not routed around); chip's last VSS strap 40 um below the north edge: VSS 2.03% and VDD 1.15%; see top-ir-3.rst
-top-ir-2,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,release layout with four times the M7 straps over the band; last VSS strap 40 um below the north edge: VSS 1.59% and VDD 0.72%; see top-ir-3.rst
-top-ir-3,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,as top-ir-2 with the last VDD strap 40 um below the north edge: VDD 1.15% and VSS 1.13%; see top-ir-3.rst
+top-ir-1,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,tiles counted without power (no tile run in the copy); figures too low and not results; release layout with the M7 straps doubled over the band (not routed around); chip's last VSS strap 40 um below the north edge: VSS 2.03% and VDD 1.15%; see top-ir-3.rst
+top-ir-2,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,tiles counted without power (no tile run in the copy); figures too low and not results; release layout with four times the M7 straps over the band; last VSS strap 40 um below the north edge: VSS 1.59% and VDD 0.72%; see top-ir-3.rst
+top-ir-3,2026-12-21,uncommitted,sma_top,sign-off ir,,,,,,,,tiles counted without power (no tile run in the copy); figures too low and not results; as top-ir-2 with the last VDD strap 40 um below the north edge: VDD 1.15% and VSS 1.13%; see top-ir-3.rst
 top-route-13,2026-12-21,uncommitted,sma_top,final,17.6,0.0,-1.6,0,,65258,9765,clock branches split at the root (tiles' trunk; top; input registers 20 ps early); band straps doubled; flow extraction: tile pins 306.6 to 319.1 ps (row 1 11 ps late); top flops 526 to 566 ps; latest top flop 606.2 ps late-derated; see top-route-17.rst
 top-route-14,2026-12-21,uncommitted,sma_top,final,-3.4,-3.4,13.0,0,,59228,9104,trial: the top's clock gates on a branch of their own and every clock cell LVT; branches aimed again at global route; top flops 525 to 576 ps; the gates' branch 17 ps before the flops' once extracted; dropped; see top-route-17.rst
 top-route-15,2026-12-21,uncommitted,sma_top,detailed route,,,,,,,,trial: H-tree nets at twice the width and spacing; trim buffers on rows 0 and 2; buffers off the M6 straps; stopped in detailed routing to drop the gates' branch
@@ -52,3 +52,8 @@ top-route-17,2026-12-21,4fdea43,sma_top,final,-0.6,-0.6,10.7,0,,,,branches aimed
 top-route-18,2026-12-21,b721217,sma_top,clock tree,,,,,,,,input registers in groups by edge each aimed by its mean; stopped after the tree stage: the weight registers behind clock gates of 128 flops stood 33 ps after the top's mean at SS and took hold cells; see top-route-20.rst
 top-route-19,2026-12-21,b721217,sma_top,final,1.0,0.0,8.8,0,,60599,9105,input groups aimed by their latest register 8 ps before the top's mean; clock gates made LVT before the tree; flow extraction: top flops 489 to 528 ps; west inputs 450 to 463 ps (aimed at 504); port timing on the flow's parasitics: input setup -48.0 ps at SS (w_valid to the w_ready register); see top-route-20.rst
 top-route-20,2026-12-21,c4d2853,sma_top,final,-2.9,-13.9,9.4,0,,67856,9691,west inputs offset by 41 ps at the tree; inputs' hold repaired after global routing; flow extraction: top flops 484 to 528 ps and latest 566.2 ps late-derated; tile pins 276 to 287 ps; the global routes' estimate still read the west inputs 74 ps late and hold repair padded them: input setup -56.7 ps at SS against the neighbours (flow's parasitics); whole sign-off run top-signoff-4; see top-route-20.rst
+top-route-21,2026-12-21,20fb017,sma_top,final,-0.6,-0.6,10.7,0,0,60829,,the committed flow of 20fb017 rebuilt the top at four threads: every stage's DEF and the netlist byte for byte those of top-route-17; see top-signoff-4.rst
+top-signoff-4,2026-12-21,20fb017,sma_top,sign-off,6.7,0.0,8.3,0,0,60829,9013,whole sign-off run in the development build folder: SIGNOFF FAIL on clocks (port skew 50.1 ps at SS against 44.45 ps: stream input registers too early) and on two items of the run itself (tiles' power left out; no tile run for levels); slack; electrical; drc; lvs and goals pass; own checks: insertion 574.1 ps and skew 85.0 ps pass; port timing -30.6 ps fails; not recorded in signoff.csv; see top-signoff-4.rst
+top-ir-4,2026-12-21,20fb017,sma_top,sign-off ir,,,,,,,,top-route-21 with the tile's own run in place (127 mW in all); chip's last VSS strap 40 um below the north edge: VSS 1.60% and VDD 0.90%; both within 2%; see top-signoff-4.rst
+top-ir-5,2026-12-21,20fb017,sma_top,sign-off ir,,,,,,,,as top-ir-4 with the last VDD strap 40 um below the north edge (signoff/sma_top_vdd_north.toml): VDD 1.22% and VSS 1.04%; see top-signoff-4.rst
+tile-goals-1,2026-12-21,20fb017,sma_tile,sign-off goals,,,,,,,,lock; placement and goals alone on the release tile (same DEF): die area 7528.9 um2 within 7450 to 7600; the width goal names width_um; which the command does not measure; open in signoff/pending

@@ -10,6 +10,14 @@ last strap 40 um below the north edge (``flow/top/feed_points.py``).
 The straps were not routed around, so the signal wires that they cross
 were left as they were; the IR check reads only the supply nets.
 
+These three runs counted the sixteen tiles without power: their project
+copy held no sign-off run of the tile, so the sign-off command took the
+tile's Liberty view, which states none (33.6 to 34.9 mW in all, against
+128.3 mW in the release run). Their drops are therefore too low and do
+not stand as results; they showed only how the band's straps compare.
+Runs top-ir-4 and top-ir-5 repeat the check on the routed layout with
+the tile's own run.
+
 Cause
 -----
 
@@ -21,8 +29,8 @@ the 80 by 60 um around them; the clock buffers under the pin draw
 0.544 um strap has 0.74 ohm a micron, and the current runs down it to the
 last M8 strap. Cells right beside a feed point already read 7 to 8 mV.
 
-Results
--------
+Results, tiles without power
+----------------------------
 
 ========== =============== ============= ======= =======
 Run        Band straps     Last strap    VDD     VSS
