@@ -52,9 +52,9 @@ figure() {
 for mode in $modes; do
   generated=$handoff/$level.$mode.sdc
 
-  # The hand-off file must read without the helper
+  # The hand-off file must read without the arrival procedures
   if grep -n -E '^\s*source\s|/opt/signoff|at_mean_arrival' "$generated"; then
-    judge FAIL "$level $mode stands alone: $generated still reads the helper"
+    judge FAIL "$level $mode stands alone: $generated still reads the arrival procedures"
   else
     judge PASS "$level $mode stands alone: $generated sources no file"
   fi
@@ -65,10 +65,10 @@ for mode in $modes; do
 
   # Every name in the hand-off file must match an object
   unmatched=$(sed -n '/^constraints begin/,/^constraints end/p' "$log" | grep -E '^(Warning|Error)')
-  if [ -n "$unmatched" ] || [ "$(figure handoff_$mode helper)" != 0 ]; then
+  if [ -n "$unmatched" ] || [ "$(figure handoff_$mode arrival_procedures)" != 0 ]; then
     judge FAIL "$level $mode names: $(echo "$unmatched" | head -n 3 | paste -s -d ';')"
   else
-    judge PASS "$level $mode names: every name matches and the helper is not loaded"
+    judge PASS "$level $mode names: every name matches and the arrival procedures are not loaded"
   fi
 
   # The same ports must have a delay as under the committed file

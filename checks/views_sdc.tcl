@@ -11,7 +11,7 @@ puts "constraints begin"
 read_sdc $sdc
 puts "constraints end"
 set_propagated_clock [all_clocks]
-puts "FIGURE helper [llength [info commands at_mean_arrival]]"
+puts "FIGURE arrival_procedures [llength [info commands at_mean_arrival]]"
 
 # List the ports that have no delay
 check_setup -verbose -no_input_delay -no_output_delay > $::env(WORK)/missing.txt

@@ -58,7 +58,7 @@ There is one SDC file for each mode, func and shift. It is written by
 ``flow/handoff_sdc.tcl`` from the committed constraints of the mode, and it
 says so in its first lines. The committed files count every port delay from
 the register whose clock arrival is nearest the mean, through the sign-off
-helper. The hand-off files state that arrival as figures instead and source
+command's arrival procedures. The hand-off files state that arrival as figures instead and source
 no other file, so you can read them anywhere.
 
 The port delays differ by corner. Before you read a file, you set the Tcl
@@ -71,7 +71,7 @@ if it is not set::
 A session that times several corners reads the file once for each of them.
 
 Port budgets count from the mean clock arrival at the level's own
-registers. As in sign-off, where the helper names the register nearest that
+registers. As in sign-off, whose arrival procedures name the register nearest that
 mean as the reference of every port delay, the figures are the early and
 late clock arrival at that register, with the mean beside them. Macros and
 clock gates are not counted as registers. Setup checks take the arrival

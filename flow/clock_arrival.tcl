@@ -1,6 +1,6 @@
 # Clock arrival at the registers
 
-# Load one corner alone: with several loaded, the helper's mean would
+# Load one corner alone: with several loaded, the arrival procedures' mean would
 # take the registers of every corner together
 source flow/timer_session.tcl
 set mode $::env(MODE)
@@ -13,7 +13,7 @@ read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Take the register nearest the mean arrival, as the committed
-# constraints do through the helper, and read its early and late arrival.
+# constraints do through the arrival procedures, and read its early and late arrival.
 # In shift mode the timer passes no clock through a gate whose scan
 # enable is held at 1, so the registers behind gates drop out there, as
 # they do in sign-off.

@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
 # Constraints for the chip, one file a mode, with the clock arrival that
-# the port delays count from in place of the helper's reference register.
+# the port delays count from in place of the arrival procedures' reference register.
 # The open timer measures it on the final netlist and the level's own
 # parasitics, one mode and corner a session, because the layout tool's
 # timer clocks the registers behind gates in shift mode, where sign-off's

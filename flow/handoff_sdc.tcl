@@ -46,7 +46,7 @@ foreach path $arrival_files {
   puts "handoff_sdc: $corner mean [dict get $fields mean] ps, early [dict get $fields early], late [dict get $fields late]"
 }
 
-# Write the figures and the corner choice in place of the helper's call
+# Write the figures and the corner choice in place of the arrival procedures' call
 proc arrival_block {clock arrivals} {
   set lines {
     "# Port budgets count from the clock arrival at the register nearest"
@@ -88,15 +88,15 @@ set output [list [lindex $source_lines 0] \
   "# and the clock arrival measured on the final layout. Edit those, not" \
   "# this file."]
 set header [llength $output]
-set helpers 0
+set sourced 0
 set references 0
 set delays {input 0 output 0}
 set number 1
 foreach line [lrange $source_lines 1 end] {
   incr number
-  # Drop the helper and the comment above it, which the figures replace
+  # Drop the arrival procedures' source line and the comment above it, which the figures replace
   if {$line eq "source /opt/signoff/sdc.tcl"} {
-    incr helpers
+    incr sourced
     while {[llength $output] > $header && [string match "#*" [lindex $output end]]} {
       set output [lrange $output 0 end-1]
     }
@@ -128,8 +128,8 @@ foreach line [lrange $source_lines 1 end] {
   }
   lappend output $line
 }
-if {$helpers != 1 || $references != 1} {
-  fail "$source must source the helper once and call at_mean_arrival once, not $helpers and $references times"
+if {$sourced != 1 || $references != 1} {
+  fail "$source must source the arrival procedures once and call at_mean_arrival once, not $sourced and $references times"
 }
 if {[dict get $delays input] == 0 || [dict get $delays output] == 0} {
   fail "$source sets no input or no output delay from the mean arrival"

@@ -26,7 +26,7 @@ late arrival. In functional mode its midway is the mean, but its spread is
 74.4 ps against the registers' mean spread of 76.6 ps. In shift mode only
 the 275 registers that no clock gate drives have an arrival, and the
 nearest of them stands 3.0 ps after their mean. The constraints now take
-the early and late arrival of the register that the helper picks, and
+the early and late arrival of the register that the arrival procedures pick, and
 state the mean beside them.
 
 The layout tool was tried first for the measurement. Its mean agreed with
