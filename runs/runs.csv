@@ -51,9 +51,10 @@ top-route-16,2026-12-21,uncommitted,sma_top,final,5.8,0.0,6.1,0,,67303,9782,sing
 top-route-17,2026-12-21,4fdea43,sma_top,final,-0.6,-0.6,10.7,0,,,,branches aimed at the tree stage only (tiles 487 ps; top 28 ps after); sign-off slack PASS (36 of 36 items); tile pins 310 to 325 ps in sign-off's extraction; latest top flop 571.2 ps in the flow's; port timing: input setup -30.6 ps at SS (a_data[414] behind five hold buffers): the one input tree ran 40 ps after the top at FF; see top-route-17.rst
 top-route-18,2026-12-21,b721217,sma_top,clock tree,,,,,,,,input registers in groups by edge each aimed by its mean; stopped after the tree stage: the weight registers behind clock gates of 128 flops stood 33 ps after the top's mean at SS and took hold cells; see top-route-20.rst
 top-route-19,2026-12-21,b721217,sma_top,final,1.0,0.0,8.8,0,,60599,9105,input groups aimed by their latest register 8 ps before the top's mean; clock gates made LVT before the tree; flow extraction: top flops 489 to 528 ps; west inputs 450 to 463 ps (aimed at 504); port timing on the flow's parasitics: input setup -48.0 ps at SS (w_valid to the w_ready register); see top-route-20.rst
-top-route-20,2026-12-21,c4d2853,sma_top,final,-2.9,-13.9,9.4,0,,67856,9691,west inputs offset by 41 ps at the tree; inputs' hold repaired after global routing; flow extraction: top flops 484 to 528 ps and latest 566.2 ps late-derated; tile pins 276 to 287 ps; the global routes' estimate still read the west inputs 74 ps late and hold repair padded them: input setup -56.7 ps at SS against the neighbours (flow's parasitics); whole sign-off run top-signoff-4; see top-route-20.rst
+top-route-20,2026-12-21,c4d2853,sma_top,final,-2.9,-13.9,9.4,0,,67856,9691,west inputs offset by 41 ps at the tree; inputs' hold repaired after global routing; flow extraction: top flops 484 to 528 ps and latest 566.2 ps late-derated; tile pins 276 to 287 ps; the global routes' estimate still read the west inputs 74 ps late and hold repair padded them: input setup -56.7 ps at SS against the neighbours (flow's parasitics); sign-off run top-signoff-5 stopped it; see top-route-20.rst
 top-route-21,2026-12-21,20fb017,sma_top,final,-0.6,-0.6,10.7,0,0,60829,,the committed flow of 20fb017 rebuilt the top at four threads: every stage's DEF and the netlist byte for byte those of top-route-17; see top-signoff-4.rst
 top-signoff-4,2026-12-21,20fb017,sma_top,sign-off,6.7,0.0,8.3,0,0,60829,9013,whole sign-off run in the development build folder: SIGNOFF FAIL on clocks (port skew 50.1 ps at SS against 44.45 ps: stream input registers too early) and on two items of the run itself (tiles' power left out; no tile run for levels); slack; electrical; drc; lvs and goals pass; own checks: insertion 574.1 ps and skew 85.0 ps pass; port timing -30.6 ps fails; not recorded in signoff.csv; see top-signoff-4.rst
 top-ir-4,2026-12-21,20fb017,sma_top,sign-off ir,,,,,,,,top-route-21 with the tile's own run in place (127 mW in all); chip's last VSS strap 40 um below the north edge: VSS 1.60% and VDD 0.90%; both within 2%; see top-signoff-4.rst
 top-ir-5,2026-12-21,20fb017,sma_top,sign-off ir,,,,,,,,as top-ir-4 with the last VDD strap 40 um below the north edge (signoff/sma_top_vdd_north.toml): VDD 1.22% and VSS 1.04%; see top-signoff-4.rst
 tile-goals-1,2026-12-21,20fb017,sma_tile,sign-off goals,,,,,,,,lock; placement and goals alone on the release tile (same DEF): die area 7528.9 um2 within 7450 to 7600; the width goal names width_um; which the command does not measure; open in signoff/pending
+top-signoff-5,2026-12-21,c4d2853,sma_top,sign-off,-6.3,-176.0,,,,67856,,whole sign-off run on top-route-20 (before top-signoff-4 in time); stopped after the timing checks: setup -6.25 ps at SS (a_data[419] to u_activation.beat_data[419] behind hold cells; 89 endpoints) and slew 340 ps at remap97142/D against 320 ps; the flow went back to top-route-17's clock; see top-route-20.rst

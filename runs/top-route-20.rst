@@ -53,6 +53,16 @@ between that mean and the neighbours' 590 ps. The release run, whose top
 stood 30 ps later, missed by 2.7 ps only, because its tiles then set the
 latest flop.
 
+The sign-off command's whole run on top-route-20 (top-signoff-5, stopped
+once its timing checks had run) showed that the padding now broke the
+block's own port budget as well, so the flow went back to top-route-17's
+clock (commit 20fb017)::
+
+    FAIL  electrical   7 of 13 items passed, 1693 s
+            fail slew/func/SS: 1 pins over; worst remap97142/D 0.3403 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 1711 s
+            fail setup/func/SS: -0.00625 ns (at least 0), a_data[419] to u_activation.beat_data[419]$_DFFE_PP_/D; 89 of 25161 endpoints miss, by 0.176 ns in all
+
 What would fix it
 -----------------
 
