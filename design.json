@@ -44,7 +44,8 @@
   "bench": {
     "top": "sma_tb",
     "files": [
-      "tb/sma_tb.sv"
+      "tb/sma_tb.sv",
+      "tb/sma_checks.sv"
     ],
     "inc": [],
     "data": [

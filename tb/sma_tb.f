@@ -26,3 +26,4 @@ rtl/sma_top_sequencer.sv
 rtl/sma_top_weight_port.sv
 tb/models/fakeram7_256x32.sv
 tb/sma_tb.sv
+tb/sma_checks.sv
