@@ -746,3 +746,24 @@ inside a one-block chunk, when the packets come at least four cycles
 apart. Each run
 also compares all results with the model. The measured figures are in the
 README's results table.
+
+Three more checks are bound into modules of the engine. Each holds a register
+to a rule that the results cannot confirm, because breaking it changes nothing
+at the ports under the engine's own traffic. The checks act on every instance
+of their module in the RTL runs. A netlist has none of these modules, and the
+gate-level runs leave them out.
+
+================ ========================== ====================================================
+Check            Module                     Rule
+================ ========================== ====================================================
+``column_held``  ``sma_top_drain``          each column's ``column_pixel`` and ``column_group``
+                                            hold their values in every cycle without a request
+                                            for that column
+``lane_reset``   ``sma_tile_compact_merge`` ``lane_valid`` is low in every cycle after an edge
+                                            at which the reset is sampled low
+``bank_held``    ``sma_tile_window_queue``  an entry's bank field changes only at an edge at
+                                            which the queue writes that entry
+================ ========================== ====================================================
+
+Only the reset and reset1 runs, which reset the engine with windows in flight,
+can fail ``lane_reset``.
