@@ -44,8 +44,7 @@
   "bench": {
     "top": "sma_tb",
     "files": [
-      "tb/sma_tb.sv",
-      "tb/sma_checks.sv"
+      "tb/sma_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -44,8 +44,7 @@
       "rtl/sma_top_result_fifo.sv",
       "rtl/sma_top_sequencer.sv",
       "rtl/sma_top_weight_port.sv",
-      "tb/sma_tb.sv",
-      "tb/sma_checks.sv"
+      "tb/sma_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -750,8 +750,10 @@ README's results table.
 Three more checks are bound into modules of the engine. Each holds a register
 to a rule that the results cannot confirm, because breaking it changes nothing
 at the ports under the engine's own traffic. The checks act on every instance
-of their module in the RTL runs. A netlist has none of these modules, and the
-gate-level runs leave them out.
+of their module in the RTL runs of ``make bench``. A netlist has none of
+these modules, and the gate-level runs leave them out. The sign-off
+command's bench leaves them out too, because it may not reach inside the
+design.
 
 ================ ========================== ====================================================
 Check            Module                     Rule
