@@ -391,7 +391,7 @@ report_clock_arrival tree
 # SLVT from 19% to 29% of the cells, over the specification's 28%.
 repair_timing -setup -setup_margin 10 -skip_vt_swap
 allow_hold_cells
-repair_timing -hold -hold_margin 10
+repair_hold_apart_from_inputs 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,7 +18,7 @@ report_clock_arrival global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -skip_vt_swap
 allow_hold_cells
-repair_timing -hold -hold_margin 15
+repair_hold_apart_from_inputs 15
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -303,13 +303,39 @@ proc delay_branch {label driver tap net prefix measure target estimate} {
 # of extraction about 7 ps earlier than this estimate, and their latest
 # flop lies about 25 ps after their mean. They aim 28 ps after the tiles'
 # estimate, at 515 ps, so that their latest flop stays near 575 ps too.
-# The registers that take the stream inputs aim 20 ps before the rest of
-# the top: the neighbours' data then reaches them after their own clock
-# at FF, so they need no hold padding, which would cost their setup at
-# SS (design review R14).
+# The registers that take the stream inputs aim 8 ps before the rest of
+# the top, so that they need less hold padding at FF, which would cost
+# their setup at SS (design review R14). Sign-off's port skew limit of
+# 44.45 ps bounds the lead: aimed 20 ps early, they came up to 50 ps
+# before the port registers' mean at SS once extracted (run
+# top-signoff-4), because this estimate reads their long branch later
+# than extraction does.
 set tile_flop_target 487.0
 set top_flop_offset 28.0
-set input_register_lead 20.0
+set input_register_lead 8.0
+
+# Repair the stream inputs' hold apart from the rest, with plain buffers
+# and no margin. The port budgets let the neighbours' data change at the
+# reference register's early clock, and the input registers are checked
+# at their late clock, so with the 5% derates an input needs some padding
+# at FF however early its register stands. A delay cell costs about 2.6
+# times its FF delay at SS and a buffer about 1.9 times, and that SS
+# delay comes off the input's setup against the neighbours (design
+# review R14). With hold cells at the tree stage's margin, a_data[404]
+# missed setup against the neighbours by 51.0 ps (run top-route-23); with
+# plain buffers the activation inputs miss by 12.7 ps (run top-route-24).
+# The false hold path only orders the two repairs: it is removed before
+# the second one, and no exception reaches the constraints or sign-off.
+set stream_inputs {w_valid w_type[*] w_data[*] a_valid a_data[*] r_ready}
+proc repair_hold_apart_from_inputs {margin} {
+  set inputs [get_ports $::stream_inputs]
+  set_false_path -hold -from $inputs
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -from $inputs
+  set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 0
+  allow_hold_cells
+}
 
 # Offsets of rows 0 and 2 against rows 1 and 3 at the tree stage, in ps,
 # for the trim buffers of flow/top/cts.tcl. Rows 1 and 3 reach their
