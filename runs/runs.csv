@@ -58,3 +58,7 @@ top-ir-4,2026-12-21,20fb017,sma_top,sign-off ir,,,,,,,,top-route-21 with the til
 top-ir-5,2026-12-21,20fb017,sma_top,sign-off ir,,,,,,,,as top-ir-4 with the last VDD strap 40 um below the north edge (signoff/sma_top_vdd_north.toml): VDD 1.22% and VSS 1.04%; see top-signoff-4.rst
 tile-goals-1,2026-12-21,20fb017,sma_tile,sign-off goals,,,,,,,,lock; placement and goals alone on the release tile (same DEF): die area 7528.9 um2 within 7450 to 7600; the width goal names width_um; which the command does not measure; open in signoff/pending
 top-signoff-5,2026-12-21,c4d2853,sma_top,sign-off,-6.3,-176.0,,,,67856,,whole sign-off run on top-route-20 (before top-signoff-4 in time); stopped after the timing checks: setup -6.25 ps at SS (a_data[419] to u_activation.beat_data[419] behind hold cells; 89 endpoints) and slew 340 ps at remap97142/D against 320 ps; the flow went back to top-route-17's clock; see top-route-20.rst
+top-route-22,2026-12-21,uncommitted,sma_top,final,,,-23.6,0,,,,input registers 5 ps before the top's mean; the stream inputs' hold left to the routed repair: routed hold -28.6 ps; 1681 hold buffers in one round; final hold -23.6 ps at the beat_data inputs; dropped; see top-route-24.rst
+top-route-23,2026-12-21,uncommitted,sma_top,final,1.8,0.0,13.2,0,,,,input registers 8 ps before the top's mean (was 20); earliest top flop 34.3 ps before their mean at SS; latest 569.8 ps; port timing (layout's parasitics) input setup -51.0 ps at SS (a_data[404] behind hold cells); sign-off slack run: setup -24.8 ps at SS (u_tile[15]/win_credit to u_weight_port.w_ready; 5 endpoints); not kept; see top-route-24.rst
+top-route-24,2026-12-21,83f5c89,sma_top,final,-4.9,-7.1,7.6,0,,67431,,as top-route-23 with the stream inputs' hold repaired apart with plain buffers at no margin; earliest top flop 35.9 ps before their mean at SS; latest 571.6 ps; port timing (layout's parasitics) input setup -24.5 ps at SS (r_ready to the result FIFO count; a_data -12.7 ps); sign-off slack and electrical runs: PASS (setup +8.9 ps at SS; hold +8.7 ps at FF); see top-route-24.rst
+tile-goals-2,2026-12-21,7efd086,sma_tile,sign-off goals,,,,,,,,placement and goals alone with the sign-off command 1.6d on the tile of this build (same flow as the release run): die area 7528.9 um2 passes; width_um still not measured; open in signoff/pending
