@@ -2,9 +2,9 @@
 Bobbin-SMA design review
 ========================
 
-The plan was reviewed against the requirements alone by reviewers who had no
-part in it. They worked concrete cases through it, recomputed its budgets and
-reported only faults that they could show. The plan was then fixed. Rows R1 to
+The plan was reviewed against the requirements alone, apart from its
+writing. The review worked concrete cases through it, recomputed its budgets
+and reported only faults that it could show. The plan was then fixed. Rows R1 to
 R10 come from that review, rows R11 to R13 from a second review of the plan
 against the requirements, and rows R14 to R18 from a review of the clocking,
 port, IR and outline sections after the first full pass. The table gives the failing case, its severity, the fix
@@ -141,9 +141,17 @@ are described in the specification, section Sign-off and verification.
        and registers near the mean by 2.7 ps.
      - high
      - The registers that take a stream input get a clock branch of their
-       own, aimed 20 ps before the rest of the top, so that they need no hold
-       padding. Output registers stay with the rest of the top, and their hold
-       is padded where the neighbours need it.
+       own, aimed 8 ps before the rest of the top; sign-off's port skew
+       bounds the lead, and aimed 20 ps early they stood 50 ps before the
+       mean once extracted (run top-signoff-4). With the 5% derates an input
+       still needs some padding at FF however early its register stands, so
+       the stream inputs' hold is repaired apart from the rest, with plain
+       buffers at no margin, which cost less SS setup than hold cells (run
+       top-route-24: activation inputs -12.7 ps against the neighbours, from
+       -30.6 ps). Output registers stay with the rest of the top, and their
+       hold is padded where the neighbours need it. The inputs' miss is not
+       closed: ``r_ready`` and ``a_valid`` pass through logic before their
+       registers (the README's open items).
      - own check ``make port-timing``, inputs and outputs at SS and FF, on the
        closing run
    * - R15

@@ -10,10 +10,11 @@ and the tester on the south edge. The ports and their behaviour are given in
 the Interface document, and the floorplan and its derivation in the
 specification, section Floorplan.
 
-Unless a table says otherwise, the figures below come from the release run, a
-``make signoff`` on a clean checkout of commit 8cf6972 (runs top-signoff-3 and
-tile-signoff-2, with the project's own checks on the same layouts). The block
-is not signed off yet, and the figures that miss their targets are marked.
+Unless a table says otherwise, the figures below come from the closing run,
+a ``make signoff`` on a clean checkout of commit 0c3cc11 (runs top-signoff-6
+and tile-signoff-3, with the project's own checks on the same layouts). The
+block is not signed off yet, and the figures that miss their targets are
+marked.
 
 
 Outline and keep-outs
@@ -28,8 +29,8 @@ Quantity              Value                           Run
 ===================== =============================== ===============
 outline               466.992 by 390.960 um           own check
 width to height       1.194 (at most 1.2)             own check
-die area              182,575 um² (at most 186,000)   top-signoff-3
-tile                  105.624 by 71.280 um            tile-signoff-2
+die area              182,575 um² (at most 186,000)   top-signoff-6
+tile                  105.624 by 71.280 um            tile-signoff-3
 channels              8.424 um between tile columns,  own check
                       5.400 um between tile rows
 ===================== =============================== ===============
@@ -89,25 +90,27 @@ stream input, which see the clock a little before the rest of the top.
 Every flop must see the clock at most 590 ps after the ``clk`` pin at SS, late
 derate included. The table gives the clock arrival at the flops, measured flat
 across the hierarchy with sign-off's parasitics by the project's clock tree
-check (run top-signoff-4 and its own checks; the layout equals that of run
-top-route-17). Each arrival is the late one, with the 5% OCV derate.
+check (closing run top-signoff-6 and its own checks; the layout equals that
+of run top-route-24). Each arrival is the late one, with the 5% OCV derate.
 
 ========================= ================ ========================= =========================
 Figure                    Target           SS                        FF
 ========================= ================ ========================= =========================
-latest flop               590 ps at SS     574.1 ps (a top flop)     352.7 ps
-earliest flop                              489.1 ps                  291.4 ps
-mean of all flops                          545.6 ps                  335.9 ps
-input registers (926)                      489.1 to 555.8 ps,        291.4 to 320.3 ps,
-                                           mean 511.7 ps             mean 303.9 ps
-output registers (35)                      529.5 to 555.8 ps,        306.7 to 320.3 ps,
-                                           mean 547.6 ps             mean 316.4 ps
-skew across all flops     100 ps           85.0 ps                   61.3 ps
+latest flop               590 ps at SS     574.2 ps (a tile flop)    360.9 ps
+earliest flop                              502.0 ps                  300.4 ps
+mean of all flops                          558.2 ps                  343.5 ps
+input registers (926)                      502.0 to 550.5 ps,        300.4 to 317.5 ps,
+                                           mean 523.2 ps             mean 311.8 ps
+output registers (35)                      525.5 to 550.5 ps,        303.8 to 317.5 ps,
+                                           mean 544.5 ps             mean 314.8 ps
+skew across all flops     100 ps           72.2 ps                   60.5 ps
 ========================= ================ ========================= =========================
 
-The sixteen tiles' mean arrivals lie between 538.8 and 553.4 ps at SS, and
-the top's own flops spread 85.0 ps, from the input registers to the column
-registers of the activation port.
+The sixteen tiles' mean arrivals lie between 550.1 and 566.6 ps at SS, and
+the top's own flops spread 69.2 ps (mean 542.6 ps), from the input registers
+to the column registers of the activation port. Sign-off's own clock check
+puts the port registers within 37.3 ps of their mean at SS (at most
+44.45 ps).
 
 
 Neighbours' clock
@@ -135,32 +138,40 @@ deliver ``w_data`` within 355 ps of its clock edge, and it has 355 ps for its
 own path from the ``w_ready`` pin to its flop. The constraints drive every
 input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
-All stream outputs come straight from registers and all stream inputs go
-straight into registers, so there is no combinational path through the block.
+All stream outputs come straight from registers, and there is no
+combinational path through the block. The stream inputs go straight into
+registers except ``r_ready``, which also sets the result FIFO's count of
+stored results in the same cycle, and ``a_valid``, which reaches the enables
+of the activation port's clock gates (see the port timing table below).
 The block needs no hold from you beyond a minimum delay of 0 at its inputs.
 
 Sign-off counts the shares from the mean clock arrival at the registers of
 the block. The project's port timing check times them once more against an
 ideal clock at the latency of your flops, 590 ps at SS and both ends of the
 range under Neighbours' clock at FF. The table gives the worst slack of each
-direction (run top-signoff-4). There the port registers saw the clock at a
-mean of 476.7 ps at SS and 284.1 ps at FF, midway between early and late
-arrival.
+direction (closing run top-signoff-6, with its parasitics). There the port
+registers saw the clock at a mean of 487.7 ps at SS and 291.7 ps at FF,
+midway between early and late arrival.
 
 ================ ================================== =========== ===========
 Check            SS, 590 ps                         FF, 320 ps  FF, 370 ps
 ================ ================================== =========== ===========
-input setup      -30.6 ps (``a_data[414]``), missed +192.5 ps   +142.5 ps
-input hold       +154.8 ps                          +64.3 ps    +114.3 ps
-output setup     +138.0 ps                          +260.4 ps   +310.4 ps
-output hold      +131.7 ps                          +84.9 ps    +34.9 ps
+input setup      -22.8 ps (``r_ready``), missed     +195.1 ps   +145.1 ps
+input hold       +152.1 ps                          +66.5 ps    +116.5 ps
+output setup     +170.8 ps                          +274.1 ps   +324.1 ps
+output hold      +107.9 ps                          +72.9 ps    +22.9 ps
 ================ ================================== =========== ===========
 
-The activation inputs miss setup at SS against your 590 ps, behind hold cells
-that the block's own port budgets asked for at FF. Until this is closed, your
-shared buffer must deliver the activations 31 ps earlier than its 445 ps
-share, or clock its flops no later than 559 ps at SS. The pending list of the
-sign-off configuration keeps this item with its cause.
+Inputs miss setup at SS against your 590 ps. ``r_ready`` reaches the result
+FIFO's count of stored results through an adder in the same cycle, and
+``a_valid`` reaches the enables of the activation port's clock gates; the
+activation data inputs go through hold padding that the block's own port
+budgets ask for at FF. With the same parasitics, ``a_valid`` misses by
+21.5 ps and ``a_data`` by 10.1 ps, and the weight inputs pass by 12.6 ps.
+Until this is closed, your shared buffer must drive ``r_ready`` 23 ps
+earlier than its 400 ps share and ``a_valid`` and ``a_data`` 22 ps earlier
+than their 445 ps share, or clock its flops no later than 567 ps at SS. The pending list of the sign-off configuration keeps this
+item with its cause.
 
 
 Reset
@@ -179,7 +190,7 @@ metadata SRAMs keep their contents, which are undefined after power-up. There
 is nothing to sequence at power-up beyond the reset, but the first block must
 follow a chunk of metadata and a layer switch. The project's four-state reset
 check found no unknown value on the ready, valid and result ports after the
-reset edge on the release run (8 of 8 items pass).
+reset edge on the closing run (8 of 8 items pass).
 
 
 Scan
@@ -202,7 +213,7 @@ The chains hold 92,569 flops, 5,977 in the top and 5,412 in each tile, so a
 full load takes 748 shift cycles. The ASAP7 scan flops have only an inverting
 output, so each flop inverts the bit it shifts, and a chain with an odd number
 of flops returns its pattern inverted. Your test patterns must allow for this.
-The scan shift simulation of the release run shifted data through all 136
+The scan shift simulation of the closing run shifted data through all 136
 chains of the routed netlists with the lengths and inversions above.
 
 =========== ============= =========== ============================================
@@ -244,21 +255,22 @@ Each metadata SRAM is counted at 6 mW, an estimate.
 ========== ====== ===== ============================ ===============
 Level      Rail   Limit Worst drop                   Run
 ========== ====== ===== ============================ ===============
-top        VDD    2%    0.90% (last VSS strap 40 um  top-ir-4
+top        VDD    2%    0.90% (last VSS strap 40 um  top-signoff-6
                         below the north edge)
-top        VSS    2%    1.60% (same)                 top-ir-4
-top        VDD    2%    1.22% (last VDD strap 40 um  top-ir-5
+top        VSS    2%    1.54% (same)                 top-signoff-6
+top        VDD    2%    1.24% (last VDD strap 40 um  top-ir-6
                         below the north edge)
-top        VSS    2%    1.04% (same)                 top-ir-5
-tile       VDD    1%    0.36% (2.5 mV)               tile-signoff-2
-tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-2
+top        VSS    2%    0.98% (same)                 top-ir-6
+tile       VDD    1%    0.36% (2.5 mV)               tile-signoff-3
+tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-3
 ========== ====== ===== ============================ ===============
 
 The drops are percentages of the nominal 0.7 V, with the block's power at
 127 mW at TT on the testbench's workload run, each tile counted from its own
 run. The top's worst drops lie at the north edge between the two SRAMs, at
-x = 223.5 um (VSS) and 243.3 um (VDD), and in tile 5 for VDD with the VSS
-strap at its worst. The figure rests on the estimated SRAM power. Below y = 80 um the
+x = 223.2 um (VSS, at a hold buffer) and 243.3 um (VDD, at a leaf buffer of
+the top's clock), and in tile 5 for VDD with the VSS strap at its worst
+(closing run). The figure rests on the estimated SRAM power. Below y = 80 um the
 release run read 0.60% on VSS with a strap 40 um above the south edge; no
 run put a VDD strap 40 um above the south edge.
 

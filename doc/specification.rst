@@ -474,12 +474,25 @@ check against the arrival of the block would still pass.
 The top's flops are therefore aimed near the neighbours, at 590 ps less their
 own late spread. Within sign-off's window for port registers (5% of the
 period about the mean), the registers that take a stream input are aimed
-20 ps before the rest. The neighbour's data, which sign-off lets change at
-the mean arrival, then reaches them after their own clock at FF, so they need
-no hold padding. Padding at FF costs about twice as much setup at SS, and a
-register 31 ps after the mean missed input setup against the neighbours by
-74 ps. The output registers stay with the rest of the top, and their hold is
-padded where the neighbours need it.
+8 ps before the rest, so that the neighbour's data, which sign-off lets
+change at the mean arrival, needs little hold padding at FF. The lead is
+bounded by that window: aimed 20 ps early, the input registers stood up to
+50 ps before the mean once extracted. With the 5% early and late derates,
+the hold check compares the reference register's early clock with the
+input register's late one, so every input still needs some padding at FF.
+Padding at FF costs about twice as much setup at SS (a hold cell about 2.6
+times its FF delay, a buffer about 1.9 times), and a register 31 ps after
+the mean missed input setup against the neighbours by 74 ps. The stream
+inputs' hold is therefore repaired in a pass of its own, with plain buffers
+and no margin, after the rest of the top's. The output registers stay with
+the rest of the top, and their hold is padded where the neighbours need it.
+
+Two stream inputs pass through logic before their registers, against the
+rule that every stream input goes straight into a register: ``r_ready``
+sets the result FIFO's output load, which its count of stored results takes
+in the same cycle, and ``a_valid`` reaches the enables of the activation
+port's clock gates. Their paths are the longest from the inputs, and they
+miss setup against the neighbours at SS (the README's open items).
 
 Port setup and hold are also checked against an external clock at the latency
 of the neighbours, with the budgets above. That latency is 590 ps at SS. At FF
@@ -659,8 +672,11 @@ these exceptions:
   the repair after the tree took SLVT from 19.1% to 28.9% of the top's cells
   (run top-route-6). Only its repair at placement, with ideal clocks, may
   swap. Setup repair of the tile may move a cell to a faster flavour.
-* Hold repair may also use the fractional HB1 to HB4 delay cells. Every cell
-  that it added came out RVT (1,583 in the tile and 4,552 in the top).
+* Hold repair may also use the fractional HB1 to HB4 delay cells, except
+  for the top's stream inputs, whose hold is repaired in a pass of their own
+  with plain buffers (section Port register arrival). In the release run
+  every cell that hold repair added came out RVT (1,583 in the tile and
+  4,552 in the top).
 
 The clock tree stage still moves clock gates to faster flavours. All 979
 clock gates of the top went from RVT to SLVT, and the 907 of the tile to 853
@@ -668,28 +684,34 @@ SLVT and 54 LVT. The trees behind the top's clock gates came out as 962 SLVT
 buffers. In the final databases the clock gates are 853 of the tile's 1,623
 SLVT cells, and the clock gates and their trees are 1,941 of the top's 13,434.
 
-The mix after each stage of the release run (runs tile-signoff-2 and
-top-signoff-3) is given below. The first four rows come from the flow's
-stage reports, and the last from the Vt mix and timing report.
+The mix after each stage of the closing run (runs tile-signoff-3 and
+top-signoff-6) is given below. The first four rows come from the flow's
+stage reports, and the last from the own Vt mix check. The tile is that of
+the release run; the clock gate counts above are the release run's.
 
 ========================== ======== ======== ======== ======== ======== ========
 Stage                      Tile     Tile     Tile     Top      Top      Top
                            cells    SLVT     RVT      cells    SLVT     RVT
 ========================== ======== ======== ======== ======== ======== ========
 synthesis, scan flops in   18,310   6.2%     82.4%    21,391   15.3%    74.3%
-placement                  20,129   8.2%     75.0%    59,613   19.1%    65.7%
-clock tree and repair      21,600   8.2%     75.2%    62,269   21.3%    63.9%
-global routing and repair  22,108   7.3%     76.8%    64,723   20.8%    65.0%
-final routed database      22,108   7.34%    76.80%   64,723   20.76%   65.03%
+placement                  20,129   8.2%     75.0%    58,705   15.4%    66.4%
+clock tree and repair      21,600   8.2%     75.2%    64,326   14.0%    66.1%
+global routing and repair  22,108   7.3%     76.8%    67,431   13.5%    67.5%
+final routed database      22,108   7.34%    76.80%   67,431   13.49%   67.55%
 ========================== ======== ======== ======== ======== ======== ========
 
-Neither final database has a setup or hold violation at SS or FF in either
-mode. You get the worst slack and its path for each level, mode and corner,
-with the layout's own extraction, from ``make vt-timing-report``. On the
-release run's databases its least slacks were setup +11.3 ps (top, SS) and
-hold +5.1 ps (tile, FF). Sign-off, with its own extraction, gave the tile
-setup +26.2 ps and hold +5.2 ps and the top setup +16.2 ps and hold
-+11.0 ps.
+You get the worst slack and its path for each level, mode and corner, with
+the layout's own extraction, from ``make vt-timing-report``. On the closing
+run's databases it reads the top's functional setup at SS as -4.9 ps at two
+endpoints (``u_drain.sums_group[0]`` to a requantize lane's ``part_high``
+register), and every other level, mode and corner without a violation; its
+least hold slack is +5.1 ps (tile, FF). Sign-off, with its own extraction,
+which is the one that judges, gave the tile setup +26.2 ps and hold +5.2 ps
+and the top setup +8.9 ps and hold +8.7 ps, and the flat timing check on
+sign-off's parasitics gave +8.9 ps from the same register into the same
+lane. The layout's extraction thus reads those paths about 14 ps slower
+than sign-off's; no setup or hold
+violation comes with the Vt mix in sign-off's timing.
 
 
 Sign-off and verification

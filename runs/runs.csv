@@ -62,3 +62,11 @@ top-route-22,2026-12-21,uncommitted,sma_top,final,,,-23.6,0,,,,input registers 5
 top-route-23,2026-12-21,uncommitted,sma_top,final,1.8,0.0,13.2,0,,,,input registers 8 ps before the top's mean (was 20); earliest top flop 34.3 ps before their mean at SS; latest 569.8 ps; port timing (layout's parasitics) input setup -51.0 ps at SS (a_data[404] behind hold cells); sign-off slack run: setup -24.8 ps at SS (u_tile[15]/win_credit to u_weight_port.w_ready; 5 endpoints); not kept; see top-route-24.rst
 top-route-24,2026-12-21,83f5c89,sma_top,final,-4.9,-7.1,7.6,0,,67431,,as top-route-23 with the stream inputs' hold repaired apart with plain buffers at no margin; earliest top flop 35.9 ps before their mean at SS; latest 571.6 ps; port timing (layout's parasitics) input setup -24.5 ps at SS (r_ready to the result FIFO count; a_data -12.7 ps); sign-off slack and electrical runs: PASS (setup +8.9 ps at SS; hold +8.7 ps at FF); see top-route-24.rst
 tile-goals-2,2026-12-21,7efd086,sma_tile,sign-off goals,,,,,,,,placement and goals alone with the sign-off command 1.6d on the tile of this build (same flow as the release run): die area 7528.9 um2 passes; width_um still not measured; open in signoff/pending
+top-route-25,2026-12-21,uncommitted,sma_top,final,22.4,0.0,10.9,0,,,,trial: RTL A (beat_data loads from a copy of a_ready) and B1 (result FIFO count chosen by r_ready late); port timing (layout's parasitics) r_ready -34.4 ps at SS (synthesis merged the select into the adder); a_valid -0.4; w_valid -25.9; not kept; see top-route-29.rst
+top-route-26,2026-12-21,uncommitted,sma_top,final,0.5,0.0,11.1,0,,,,trial: RTL A and B2 (result FIFO pointers with a wrap bit; no count register); port timing a_data -37.3 ps at SS (eight hold buffers; hold +67.1 ps at FF on the extracted layout); r_ready -18.0; a_valid -4.7; not kept; see top-route-29.rst
+top-route-27,2026-12-21,uncommitted,sma_top,final,-1.0,-1.0,9.2,0,,,,trial: RTL of 0c3cc11; the repairing stages time the stream inputs against the neighbours' clock (lead 38.9 ps at the tree; 17.8 ps at global routing); port timing r_ready -16.9 ps at SS; a_data -7.8; a_valid +4.8; w_valid +0.5; not kept; see top-route-29.rst
+top-route-28,2026-12-21,uncommitted,sma_top,final,5.4,0.0,12.2,0,,,,trial: RTL A and B2 with the inputs timed against the neighbours; port timing a_data -21.4 ps at SS; r_ready -3.4; a_valid +3.6; w_valid +42.1; not kept; see top-route-29.rst
+top-route-29,2026-12-21,uncommitted,sma_top,final,10.6,0.0,10.9,0,,,,trial: as top-route-28 with the lead measured again on the extracted routes (19.3 ps) before the routed repair; port timing a_data -21.4 ps at SS; r_ready -3.4; a_valid +3.6; w_valid +49.9; not kept; see top-route-29.rst
+tile-signoff-3,2026-12-21,0c3cc11,sma_tile,sign-off,26.2,0.0,5.2,0,0,22108,4012,make signoff on a clean checkout (the closing run): SIGNOFF OPEN; 25 checks pass; open: the width goal names width_um; which the command does not measure; IR 0.36%; layout identical to tile-final-4; see top-signoff-6.rst
+top-signoff-6,2026-12-21,0c3cc11,sma_top,sign-off,8.9,0.0,8.7,0,0,67431,9426,make signoff on a clean checkout (the closing run): SIGNOFF OPEN; 27 checks pass; open: levels (the tile's verdict); port skew 37.3 ps at SS; IR VDD 0.90% and VSS 1.54% with the last VSS strap 40 um below the north edge; own checks: port timing -22.8 ps (r_ready) fails; the rest pass; layout identical to top-route-24; see top-signoff-6.rst
+top-ir-6,2026-12-21,0c3cc11,sma_top,sign-off ir,,,,,,,,closing run; the last VDD strap 40 um below the north edge (signoff/sma_top_vdd_north.toml): VDD 1.24% and VSS 0.98%; see top-signoff-6.rst
