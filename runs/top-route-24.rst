@@ -9,7 +9,7 @@ top-signoff-4: sign-off's port-register skew (the stream input registers
 50.1 ps before the top's mean at SS, against 44.45 ps) and the own port
 timing check's input setup against the neighbours (-30.6 ps at SS).
 
-Runs top-route-23 and -24 were made twice, in two sessions, from builds
+Runs top-route-23 and -24 were each made twice, from build folders
 that started empty; each gave the same figures both times.
 
 What was tried
