@@ -147,8 +147,9 @@ are described in the specification, section Sign-off and verification.
        still needs some padding at FF however early its register stands, so
        the stream inputs' hold is repaired apart from the rest, with plain
        buffers at no margin, which cost less SS setup than hold cells (run
-       top-route-24: activation inputs -12.7 ps against the neighbours, from
-       -30.6 ps). Output registers stay with the rest of the top, and their
+       top-route-24: the activation data inputs -12.7 ps against the
+       neighbours, from -30.6 ps; -10.1 ps in the closing run
+       top-signoff-6). Output registers stay with the rest of the top, and their
        hold is padded where the neighbours need it. The inputs' miss is not
        closed: ``r_ready`` and ``a_valid`` pass through logic before their
        registers (the README's open items).
