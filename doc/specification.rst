@@ -484,7 +484,13 @@ Padding at FF costs about twice as much setup at SS (a hold cell about 2.6
 times its FF delay, a buffer about 1.9 times), and a register 31 ps after
 the mean missed input setup against the neighbours by 74 ps. The stream
 inputs' hold is therefore repaired in a pass of its own, with plain buffers
-and no margin, after the rest of the top's. The output registers stay with
+and no margin, after the rest of the top's. To keep the first pass off
+them, the flow declares their hold paths false for that pass alone and
+removes the exception before the second pass, which repairs them; no
+exception reaches the constraints, and sign-off times their hold in full
+(closing run top-signoff-6: hold +8.7 ps at FF for the whole top, and the
+own port timing check's input hold +66.5 ps against neighbours at 320 ps).
+The routed repair keeps its 5 ps hold margin for every path. The output registers stay with
 the rest of the top, and their hold is padded where the neighbours need it.
 
 Two stream inputs pass through logic before their registers, against the
