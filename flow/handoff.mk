@@ -22,11 +22,11 @@ $(1)-sdc: $(HANDOFF_MODES:%=build/$(2)/views/$(2).%.sdc)
 
 build/$(2)/stamps/arrival_%: $(3) build/$(2)/final.spef $(HANDOFF_MODES:%=constraints/$(2).%.sdc) $(4) \
   flow/clock_arrival.tcl flow/timer_session.tcl flow/tile/platform.tcl $(1)-always
-	$$(call $(1)_stamp,$$(TIMER_VERSION) $$*)
+	$$(call stamp,$$(TIMER_VERSION) $$*)
 
 build/$(2)/stamps/sdc_%: constraints/$(2).%.sdc $(addprefix build/$(2)/views/clock_arrival_%_,$(HANDOFF_CORNERS:=.txt)) \
   flow/handoff_sdc.tcl $(1)-always
-	$$(call $(1)_stamp,$$(TCL_VERSION))
+	$$(call stamp,$$(TCL_VERSION))
 
 .SECONDARY: $$($(1)_arrivals) $$($(1)_arrivals:build/$(2)/views/clock_arrival_%.txt=build/$(2)/stamps/arrival_%) \
   $(HANDOFF_MODES:%=build/$(2)/stamps/sdc_%)

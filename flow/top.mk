@@ -186,7 +186,7 @@ top-feed-points-check: $(TOP_BUILD)/final.def flow/top/feed_points.py
 # Netlist for the chip, without the taps and fill that the final stage's
 # netlist keeps
 $(TOP_STAMPS)/netlist: $(TOP_BUILD)/final.odb $(TOP_SESSION_VIEWS) flow/top/netlist.tcl $(TOP_SESSION) top-always
-	$(call top_stamp,$(LAYOUT_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 
 $(TOP_OWN_VIEWS)/$(TOP).v: $(TOP_STAMPS)/netlist
 	@mkdir -p $(@D) $(TOP_LOGS)
