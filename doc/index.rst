@@ -8,7 +8,8 @@ floorplan and clocking, the interface gives what is seen at the ports and
 registers, the integration notes are for the chip team, the hand-off views
 document lists the files that the chip team receives and what covers each,
 the design review keeps the faults found in the plan and how each is
-covered, and the test cases describe the files that drive the testbench.
+covered, the test cases describe the files that drive the testbench, and
+the release notes give what each release holds and what is still open.
 
 .. toctree::
    :maxdepth: 2
@@ -19,3 +20,4 @@ covered, and the test cases describe the files that drive the testbench.
    views
    design_review
    cases
+   release_notes

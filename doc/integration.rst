@@ -13,8 +13,10 @@ specification, section Floorplan.
 Unless a table says otherwise, the figures below come from the closing run,
 a ``make signoff`` on a clean checkout of commit 0c3cc11 (runs top-signoff-6
 and tile-signoff-3, with the project's own checks on the same layouts). The
-block is not signed off yet, and the figures that miss their targets are
-marked.
+release run of release 1.0, a ``make signoff`` on a clean checkout of commit
+9e0e414 (runs top-signoff-7 and tile-signoff-4), rebuilt the same layouts
+DEF for DEF and gave the same sign-off figures. The block is not signed off
+yet, and the figures that miss their targets are marked.
 
 
 Outline and keep-outs
@@ -271,7 +273,7 @@ run. The top's worst drops lie at the north edge between the two SRAMs, at
 x = 223.2 um (VSS, at a hold buffer) and 243.3 um (VDD, at a leaf buffer of
 the top's clock), and in tile 5 for VDD with the VSS strap at its worst
 (closing run). The figure rests on the estimated SRAM power. Below y = 80 um the
-release run read 0.60% on VSS with a strap 40 um above the south edge; no
+run of commit 8cf6972 (top-signoff-3) read 0.60% on VSS with a strap 40 um above the south edge; no
 run put a VDD strap 40 um above the south edge.
 
 

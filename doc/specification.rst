@@ -430,7 +430,7 @@ were seen to add (runs top-route-16 and top-route-17). The global routes'
 estimate read the H-tree 50 to 70 ps late, so the chains are not aimed again
 there. Sign-off's extraction puts the coupling of a long wire at its far end,
 where the layout's own extraction spreads it along the wire, and read the
-tile clock pins 15 to 28 ps later in the release run.
+tile clock pins 15 to 28 ps later in the run of commit 8cf6972 (top-signoff-3).
 
 Port timing
 -----------
@@ -680,8 +680,8 @@ these exceptions:
   swap. Setup repair of the tile may move a cell to a faster flavour.
 * Hold repair may also use the fractional HB1 to HB4 delay cells, except
   for the top's stream inputs, whose hold is repaired in a pass of their own
-  with plain buffers (section Port register arrival). In the release run
-  every cell that hold repair added came out RVT (1,583 in the tile and
+  with plain buffers (section Port register arrival). In the run of
+  commit 8cf6972 (tile-signoff-2 and top-signoff-3) every cell that hold repair added came out RVT (1,583 in the tile and
   4,552 in the top).
 
 The clock tree stage still moves clock gates to faster flavours. All 979
@@ -693,7 +693,9 @@ SLVT cells, and the clock gates and their trees are 1,941 of the top's 13,434.
 The mix after each stage of the closing run (runs tile-signoff-3 and
 top-signoff-6) is given below. The first four rows come from the flow's
 stage reports, and the last from the own Vt mix check. The tile is that of
-the release run; the clock gate counts above are the release run's.
+the run of commit 8cf6972 (tile-signoff-2); the clock gate counts above
+are that run's. The release run of release 1.0 (tile-signoff-4 and
+top-signoff-7) rebuilt both layouts DEF for DEF.
 
 ========================== ======== ======== ======== ======== ======== ========
 Stage                      Tile     Tile     Tile     Top      Top      Top

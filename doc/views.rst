@@ -8,37 +8,41 @@ metadata SRAMs. ``make views`` writes the views of both levels from their
 final routed databases into ``build/handoff/sma_tile`` and
 ``build/handoff/sma_top``. Each stage that it runs has a stamp that holds a
 hash of its inputs, so a second ``make views`` reruns nothing while the
-inputs are unchanged.
+inputs are unchanged. In release 1.0 the top's netlist stage and both
+levels' clock arrival and constraint stages wrote no stamp and ran again on
+every call, with the same output each time.
 
 
 Views
 =====
 
 Every file is named after its level (``LEVEL`` below). The runs are listed
-in ``runs/runs.csv``. Runs tile-signoff-2 and top-signoff-3 are the release
-run of commit 8cf6972, whose layouts the later runs read unchanged.
+in ``runs/runs.csv``. Runs tile-signoff-4 and top-signoff-7 are the release
+run of release 1.0 (commit 9e0e414), which wrote every view below from its
+own layouts, and runs tile-views-2 and top-views-2 are the views check on
+them.
 
 ============ ============================ ============================== ================= ===================================
 View         File                         Written by                     Run               Check
 ============ ============================ ============================== ================= ===================================
-GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-2,   sign-off's DRC and LVS, passed in
-                                          final DEF, the tiles merged    top-signoff-3     both runs
+GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-4,   sign-off's DRC and LVS, passed in
+                                          final DEF, the tiles merged    top-signoff-7     both runs
                                           into the top
-LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-2,   tile: every stage of the top and
-                                                                         top-signoff-3     the top's sign-off read it; top:
+LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-4,   tile: every stage of the top and
+                                                                         top-signoff-7     the top's sign-off read it; top:
                                                                                            none
-netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-2,   the scan shift check (tile, on the
-                                          the netlist stage, which       top-views-1       release run) and the views check,
-                                          leaves out taps and fill                         which links and times both
-Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-2,   tile: the top's flow and sign-off
-             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-3     time the tiles with it; top: none
+netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-4,   the scan shift check (both levels,
+                                          the netlist stage, which       top-signoff-7     on the release run) and the views
+                                          leaves out taps and fill                         check, which links and times both
+Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-4,   tile: the top's flow and sign-off
+             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-7     time the tiles with it; top: none
              ``LEVEL_FF.lib``             functional constraints
                                           without a driving cell
-SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-2,   the views check reads it; sign-off
-             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-3     extracts its own
+SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-4,   the views check reads it; sign-off
+             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-7     extracts its own
              ``LEVEL_rctyp.spef`` (TT)
-SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-views-1,     the views check
-             ``LEVEL.shift.sdc``          constraint generator           top-views-1
+SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-signoff-4,   the views check (tile-views-2,
+             ``LEVEL.shift.sdc``          constraint generator           top-signoff-7     top-views-2)
 ============ ============================ ============================== ================= ===================================
 
 The netlists are scan-inserted, with every chain stitched. The top's GDS
@@ -83,8 +87,8 @@ in each session, and the file names the reference register of each corner.
 In shift mode the timer passes no clock through a clock gate whose scan
 enable is held at 1. The registers behind gates then have no arrival, so
 the shift figures count the ungated registers alone, as sign-off does. The
-top has 275 of them, and the one nearest their mean stands 3 ps after it at
-SS.
+top has 275 of them, and the one nearest their mean stands within 1 ps of
+it at SS.
 
 ========= ======= ====== ========== ========= ========== =========
 Level     Mode    Corner Registers  Mean (ps) Early (ps) Late (ps)
@@ -95,16 +99,18 @@ sma_tile  func    FF     5,412      125.713   115.261    136.165
 sma_tile  shift   SS     151        210.947   193.772    228.339
 sma_tile  shift   TT     151        155.228   142.940    167.511
 sma_tile  shift   FF     151        124.039   114.369    133.713
-sma_top   func    SS     5,995      525.010   487.832    562.187
-sma_top   func    TT     5,995      382.483   355.045    409.920
-sma_top   func    FF     5,995      302.767   281.853    323.678
-sma_top   shift   SS     275        508.161   475.647    546.719
-sma_top   shift   TT     275        369.169   345.515    395.966
-sma_top   shift   FF     275        291.145   272.369    311.449
+sma_top   func    SS     5,995      504.045   466.694    541.396
+sma_top   func    TT     5,995      370.007   343.634    396.379
+sma_top   func    FF     5,995      293.439   273.115    313.761
+sma_top   shift   SS     275        484.730   450.968    519.857
+sma_top   shift   TT     275        355.226   331.927    382.646
+sma_top   shift   FF     275        281.522   262.589    302.089
 ========= ======= ====== ========== ========= ========== =========
 
-The figures are those of runs tile-views-1 and top-views-1. The top's
-figures at SS and FF are estimates (see below).
+The figures are those of the release run (tile-signoff-4 and
+top-signoff-7). The tile's equal those of run tile-views-1; the top's moved
+with its layout since run top-views-1 (525.010 ps at SS in func then). The
+top's figures at SS and FF are estimates (see below).
 
 
 Estimates
@@ -112,8 +118,8 @@ Estimates
 
 The metadata SRAM has a typical timing view only, which stands in at every
 corner with its cell delays derated 10% each way. No arc of the top's
-Liberty views passes through an SRAM, because every port of the top is
-registered at the boundary. The top's branch of the clock tree drives the
+Liberty views passes through an SRAM, because a register stands between
+every port of the top and each SRAM. The top's branch of the clock tree drives the
 SRAMs' clock pins as well, though, with the load of their typical view. The
 top's clock arrival at SS and FF in its SDC files and the clock latency in
 its SS and FF Liberty views are therefore estimates, and so is every slack
@@ -133,16 +139,18 @@ inputs and outputs, agree within 1 ps. ``make views-check-fault`` feeds the
 generator a corner without a measured arrival, and the check a file with a
 budget 5 ps too long and a port name that matches nothing. Both must fail.
 
-In runs tile-views-1 and top-views-1 every item passed, and the hand-off
-files gave the slack of the committed ones within 0.001 ps. These figures
-come from the layout's own extraction, and sign-off's, from its own, are in
-the README. The top's are estimates.
+In runs tile-views-2 and top-views-2, on the release run's layouts, every
+item passed at both levels (18 each), and the hand-off files gave the slack
+of the committed ones within 0.001 ps. These figures come from the layout's
+own extraction, and sign-off's, from its own, are in the README. The top's
+are estimates, and its functional setup reads -0.705 ps here where
+sign-off's extraction reads +8.9 ps (run top-signoff-7).
 
 ========= ====== ================ ===============
 Level     Mode   Setup at SS (ps) Hold at SS (ps)
 ========= ====== ================ ===============
 sma_tile  func   20.205           26.923
 sma_tile  shift  5,745.108        31.571
-sma_top   func   13.660           28.977
-sma_top   shift  5,424.936        27.121
+sma_top   func   -0.705           19.213
+sma_top   shift  5,406.625        14.699
 ========= ====== ================ ===============

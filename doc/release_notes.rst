@@ -1,0 +1,104 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 is commit 9e0e414 (tag ``v1.0``). It is not signed off. The
+sign-off command ends SIGNOFF OPEN at both levels: at the tile only because
+its width goal names a figure (``width_um``) that the command does not
+measure, and at the top only because its levels check takes the tile's
+verdict. One of the project's own checks fails: port timing against the
+neighbours' clock, where ``r_ready`` misses input setup at SS by 22.8 ps.
+Both items are listed in ``signoff/pending`` and below.
+
+What the release holds
+----------------------
+
+The release holds the whole design at full size, as a block owner hands it
+to chip integration:
+
+- the RTL of the tile and the top, and the testbench with its reference
+  model and cases;
+- the constraints of both modes, functional and scan shift;
+- the flow of both levels from synthesis through scan, floorplan, power
+  grid, placement, clock tree and routing to GDS, and the sign-off
+  configurations in ``signoff/``;
+- the hand-off views that ``make views`` writes for both levels (GDS, LEF,
+  the scan-inserted netlist, Liberty at SS, TT and FF, SPEF and the SDC of
+  each mode), listed in the hand-off views document;
+- the specification, interface, integration notes, hand-off views and
+  design review documents, and the run records in ``runs/``.
+
+The run
+-------
+
+The release was checked by one ``RECORD=1 make signoff`` on a fresh clone
+of commit 9e0e414 with an empty build folder, from 15:09 to 18:46 on
+2026-12-21 (runs tile-signoff-4, top-signoff-7 and top-ir-7, and the own
+checks on their layouts; record ``runs/top-signoff-7.rst``). It rebuilt
+both levels from RTL to GDS at four threads and wrote the hand-off views.
+The final DEFs of both levels are byte for byte those of the closing run of
+commit 0c3cc11 (top-signoff-6), and every sign-off figure equals that
+run's.
+
+========================================= ===================== ==============================
+Item                                      Limit                 Release run
+========================================= ===================== ==============================
+Sign-off verdict, tile                    SIGNOFF PASS          OPEN: 25 checks pass, the
+                                                                width goal is not measured
+Sign-off verdict, top                     SIGNOFF PASS          OPEN: 27 checks pass, levels
+                                                                follows the tile
+Setup and hold, tile                      no negative slack     +26.2 ps at SS, +5.2 ps at FF
+Setup and hold, top                       no negative slack     +8.9 ps at SS, +8.7 ps at FF
+Port-register skew, top                   at most 44.45 ps      37.3 ps at SS
+Static IR drop, top (each rail's last     2% of the supply      VSS 1.54%, VDD 1.24%
+strap 40 um below the north edge)
+Top outline                               at most 186,000 um2   182,575 um2
+Power, top (sign-off's corner)                                  127.45 mW
+Own checks                                every one passes      port timing fails; scan
+                                                                shift, reset, Vt mix, outline,
+                                                                feed points, clock tree and
+                                                                flat timing pass
+========================================= ===================== ==============================
+
+The README's table gives every target with its figure and run.
+
+What is open
+------------
+
+Port timing against the neighbours' clock
+  The other engine and the shared buffer are balanced to 590 ps, while the
+  top's own registers stand near 505 ps at SS. Against neighbours that
+  launch at 590 ps, three stream inputs miss setup at SS: ``r_ready`` by
+  22.8 ps in the own check ``make port-timing`` on sign-off's parasitics,
+  and, read per group on the same parasitics, ``a_valid`` by 21.5 ps and
+  ``a_data`` by 10.1 ps. ``r_ready`` reaches the
+  result FIFO's count of stored results through an adder in the same cycle,
+  and ``a_valid`` reaches about 70 clock gate enables, so both pass through
+  logic before their registers. The activation data inputs carry hold
+  padding from the tree stage's estimate that the routed layout does not
+  need (56.4 ps of hold slack left at FF on ``a_data[239]``). Every other
+  direction and corner passes, output hold at 370 ps FF included. Changes
+  made after the release remove each cause, and every item of the port
+  timing check passes with them on the parasitics of a whole sign-off run
+  of the top. They stand on the branch ``port-timing``, are recorded in
+  ``runs/top-route-33.rst`` and are not in this release.
+
+The tile's width goal
+  The locked goal names a figure ``width_um``, which the sign-off command
+  does not measure (it reports ``die_width_um``), so the goal cannot pass,
+  and the top's levels check follows the tile. The tile is 105.624 um wide
+  against the limit of 106.8 um, which the own outline check judges. This
+  is a fault of the limit's wording, not of the design.
+
+Hand-off views rebuilt on every call
+  In this release ``make views`` runs the top's netlist stage and both
+  levels' clock arrival and constraint stages again on every call, because
+  they call stamp rules that no longer exist. Their output is the same each
+  time. The flow after the release (commit 0451fff) gives them the shared
+  stamp rule.
+
+The README lists the known weaknesses that do not fail a check, such as
+the three control mutants that sign-off's draw counts as survivors.
