@@ -75,6 +75,7 @@ top-signoff-7,2026-12-21,9e0e414,sma_top,sign-off,8.9,0.0,8.7,0,0,67431,9426,mak
 top-ir-7,2026-12-21,9e0e414,sma_top,sign-off ir,,,,,,,,release run of release 1.0; the last VDD strap 40 um below the north edge: VDD 1.24% and VSS 0.98%; identical to top-ir-6; see top-signoff-7.rst
 tile-views-2,2026-12-21,9e0e414,sma_tile,views,,,,,,,,views check on the release run's tile (make views-check in its clone): 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +20.205 ps and hold +26.923 ps at SS; arrival figures equal tile-views-1
 top-views-2,2026-12-21,9e0e414,sma_top,views,,,,,,,,views check on the release run's top: 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup -0.705 ps and hold +19.213 ps at SS on the layout's own extraction (sign-off +8.9 ps); func at SS: mean 504.0 ps; early 466.7; late 541.4
+views-stamp-1,2026-12-21,0451fff,sma_tile sma_top,views,,,,,,,,the stamp fix of 0451fff applied to the release run's clone: a first make views wrote the missing stamps and reran the netlist; arrival and SDC stages; a second make views ran no stage
 top-route-30,2026-12-21,uncommitted,sma_top,final,10.6,0.0,8.2,0,,,,trial: top-route-29 with the stream inputs' excess hold padding taken out on the extracted routes (15 ps kept; 1592 buffers off 706 inputs); port timing (layout's parasitics) input setup -3.4 ps at SS (r_ready to r_data[12]); a_data +29.6 from -21.4; not kept; see top-route-33.rst
 top-route-31,2026-12-21,e924172,sma_top,final,-55.8,-4301.7,5.2,0,,,,trial on branch port-inputs: result FIFO output value picked without r_ready (RTL B3) and 20 ps kept by the trim; r_ready +20.3 ps; a_valid -37.0 ps (to steps_ahead); requantize lanes -55.8 ps after synthesis moved; not kept; see top-route-33.rst
 top-route-32,2026-12-21,cd65ebc,sma_top,final,0.6,0.0,13.4,0,,,,branch port-timing: activation port counts beats from beat_valid (RTL A2) with RTL B3; flow N and the trim; port timing (layout's parasitics) 12 of 12 pass (input setup +12.8 ps at SS); sign-off run of timing and logic checks: slack FAIL setup -9.1 ps at SS (u_tile[12]/res_data[67] to u_drain.sums[67]; 5 endpoints); port skew 24.6 ps; equiv; rtl; electrical; clocks PASS; see top-route-33.rst

@@ -133,8 +133,20 @@ at SS against 590 ps +7.3 ps (``r_ready`` to
 ``u_result_fifo.write_pointer[3]``), input hold at FF against 320 ps
 +73.0 ps, output hold against 370 ps +35.9 ps.
 
-The other own checks (clock tree, flat timing, scan shift, four-state
-reset, Vt mix) did not run on this layout.
+The other own checks ran on this layout and that run's parasitics at the
+end of the session, in its build folder:
+
+- scan shift through all 136 chains: 137 items pass (92,568 flops);
+- four-state reset: 8 of 8 items pass;
+- Vt mix of the top: SLVT 15.24%, RVT 67.21% of 72,019 cells, pass (the
+  release has 67,431);
+- clock tree, flat, at SS: latest flop 569.1 ps (earliest 509.1 ps, mean
+  546.0 ps), skew 60.0 ps, pass; its FF half had not finished when this
+  record was written;
+- flat timing across the hierarchy, functional mode at SS: setup +2.1 ps
+  (``u_tile[12]/u_queue.credit`` to ``u_credits.credits[44]``), hold
+  +26.2 ps; the FF corner and shift mode had not finished when this record
+  was written.
 
 What was not run
 ----------------
