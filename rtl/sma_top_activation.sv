@@ -22,27 +22,45 @@ module sma_top_activation
 
   logic                  accept;
   logic [3:0]            next_tile;
-  logic [3:0]            next_tile_after;
+  logic [3:0]            counted_tile;
   logic                  next_bank;
+  logic                  counted_bank;
   logic                  beat_valid;
   logic [BEAT_BITS-1:0]  beat_data;
   logic [3:0]            beat_tile;
   logic                  beat_bank;
-  logic                  step_accepted;
+  logic                  beat_last;
+  logic [2:0]            steps_counted;
   logic [2:0]            steps_ahead;
   logic [TILES-1:0][1:0] occupancy;
+  logic [TILES-1:0][1:0] occupancy_counted;
   logic [TILES-1:0][1:0] occupancy_released;
-  logic [TILES-1:0][1:0] occupancy_next;
   logic                  ready_stay;
   logic                  ready_move;
+  logic                  beat_load;
 
   assign accept = a_valid & a_ready;
-  assign step_accepted = accept & (next_tile == 4'(TILES - 1));
-  assign next_tile_after = next_tile + 4'(accept);
 
-  // Register the beat at the pins
+  // Count each beat in the cycle after it is taken, from beat_valid, so that a_valid reaches
+  // only beat_valid and the two ready registers. The counts then lag by the beat in the
+  // staging register, which is added back wherever a count is read.
+  assign beat_last = beat_valid & (beat_tile == 4'(TILES - 1));
+  assign next_tile = counted_tile + 4'(beat_valid);
+  assign next_bank = counted_bank ^ beat_last;
+  assign steps_ahead = steps_counted + 3'(beat_last);
+
+  always_comb begin
+    for (int k = 0; k < TILES; k++) begin
+      occupancy[k] = occupancy_counted[k] + 2'(beat_valid && beat_tile == 4'(k));
+      occupancy_released[k] = occupancy[k] - 2'(step_release[k]);
+    end
+  end
+
+  // Register the beat at the pins. The data, tile and bank registers load whenever the port is
+  // ready, from a copy of a_ready; a beat that was not accepted is never used, since beat_valid
+  // stays low.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (beat_load) begin
       beat_data <= a_data;
       beat_tile <= next_tile;
       beat_bank <= next_bank;
@@ -52,14 +70,12 @@ module sma_top_activation
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
-      next_tile <= 4'd0;
-      next_bank <= 1'b0;
+      counted_tile <= 4'd0;
+      counted_bank <= 1'b0;
     end else begin
       beat_valid <= accept;
-      next_tile <= next_tile_after;
-      if (step_accepted) begin
-        next_bank <= ~next_bank;
-      end
+      counted_tile <= next_tile;
+      counted_bank <= next_bank;
     end
   end
 
@@ -83,19 +99,12 @@ module sma_top_activation
     end
   end
 
-  // Count beats held per tile, accepted minus steps released
-  always_comb begin
-    for (int k = 0; k < TILES; k++) begin
-      occupancy_released[k] = occupancy[k] - 2'(step_release[k]);
-      occupancy_next[k] = occupancy_released[k] + 2'(accept && next_tile == 4'(k));
-    end
-  end
-
+  // Count beats held per tile, counted beats minus steps released
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      occupancy <= '0;
+      occupancy_counted <= '0;
     end else begin
-      occupancy <= occupancy_next;
+      occupancy_counted <= occupancy_released;
     end
   end
 
@@ -106,14 +115,15 @@ module sma_top_activation
 
   always_ff @(posedge clk) begin
     a_ready <= rst_n & ports_enable & (accept ? ready_move : ready_stay);
+    beat_load <= rst_n & ports_enable & (accept ? ready_move : ready_stay);
   end
 
   // Count steps whose sixteen beats are in and whose windows are not all issued
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      steps_ahead <= 3'd0;
+      steps_counted <= 3'd0;
     end else begin
-      steps_ahead <= steps_ahead + 3'(step_accepted) - 3'(step_issued);
+      steps_counted <= steps_ahead - 3'(step_issued);
     end
   end
 

@@ -19,8 +19,12 @@ module sma_top_result_fifo (
   localparam logic [3:0] PLACES = 4'(DEPTH + 1);
 
   logic [31:0] storage [DEPTH];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [31:0] next_data;
+  // Each pointer carries a wrap bit above its three address bits, so the storage is empty when
+  // they are equal and holds DEPTH results when only the wrap bits differ. r_ready, which comes
+  // late in the cycle, then only enables the read pointer's step, and no count adds it up.
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
   logic [3:0]  stored;
   logic        output_load;
   logic        storage_empty;
@@ -31,31 +35,32 @@ module sma_top_result_fifo (
   logic [3:0]  places;
 
   assign output_load = ~r_valid | r_ready;
-  assign storage_empty = stored == 4'd0;
+  assign stored = write_pointer - read_pointer;
+  assign storage_empty = write_pointer == read_pointer;
   assign bypass = write_valid & output_load & storage_empty;
   assign store = write_valid & ~bypass;
   assign unload = output_load & ~storage_empty;
 
-  // Store results the output register cannot take
+  // Write every result into the free place at the write pointer, which only advances when the
+  // result is stored. A bypassed result then leaves a copy in a free place, and r_ready does not
+  // reach the storage's enables.
   always_ff @(posedge clk) begin
-    if (store) begin
-      storage[write_pointer] <= write_data;
+    if (write_valid) begin
+      storage[write_pointer[2:0]] <= write_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      stored <= 4'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
     end else begin
       if (store) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (unload) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      stored <= stored + 4'(store) - 4'(unload);
     end
   end
 
@@ -69,13 +74,14 @@ module sma_top_result_fifo (
     end
   end
 
+  // Pick the output register's next value without r_ready, which only enables the load
+  assign next_data = storage_empty ? write_data : storage[read_pointer[2:0]];
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       r_data <= 32'd0;
-    end else if (unload) begin
-      r_data <= storage[read_pointer];
-    end else if (bypass) begin
-      r_data <= write_data;
+    end else if (unload || bypass) begin
+      r_data <= next_data;
     end
   end
 

@@ -385,6 +385,7 @@ foreach inst $designed_cells {
 load_constraints
 estimate_parasitics -placement
 report_clock_arrival tree
+time_inputs_against_neighbours
 
 # Repair setup at SS and hold at FF, keeping a little of each in hand.
 # Setup repair keeps each cell's threshold flavour: with swaps it took

@@ -343,6 +343,28 @@ proc repair_hold_apart_from_inputs {margin} {
 # read 6 to 15 ps slower than the tree stage's estimate (release run).
 set row_trim_offsets {0 12.0 2 12.0}
 
+# Time the stream inputs' setup against the neighbours' clock, as the own
+# port timing check does (design review R14 and R16), in the stages that
+# repair. Sign-off's budgets count from the block's mean arrival, near
+# 505 ps at SS, and the neighbours launch at 590 ps, so the inputs' maximum
+# delays grow by the difference; the minimum delays stay at sign-off's 0.
+# Hold repair then pads an input only as far as its setup against the
+# neighbours allows, and setup repair works on the inputs' logic paths.
+# Call it once the stage's parasitics are estimated. The final stage's
+# reports keep sign-off's budgets.
+set neighbours_latency 590.0
+set stream_input_budgets {{w_valid w_type[*] w_data[*]} 355 {a_valid a_data[*]} 445 {r_ready} 400}
+proc time_inputs_against_neighbours {} {
+  set outside [at_mean_arrival clk]
+  set reference [lindex $outside [expr {[lsearch -exact $outside -reference_pin] + 1}]]
+  set lead [expr {$::neighbours_latency - [late_clock_arrival $reference SS]}]
+  foreach {ports budget} $::stream_input_budgets {
+    set_input_delay {*}$outside -max [expr {$budget + $lead}] [get_ports $ports]
+  }
+  puts [format "Stream inputs timed against the neighbours at %.0f ps: %.1f ps added to their budgets (reference %s)" \
+    $::neighbours_latency $lead [get_full_name $reference]]
+}
+
 # Mean clock arrival at SS of a list of pins
 proc mean_arrival {pins} {
   set times [lmap pin $pins {clock_arrival $pin SS}]
