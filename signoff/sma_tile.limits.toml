@@ -30,5 +30,5 @@ max = 7600
 
 # A wider tile would push the top past its area bound
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 max = 106.8
