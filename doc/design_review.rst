@@ -193,5 +193,6 @@ are described in the specification, section Sign-off and verification.
        top past its own 186,000 um2 bound.
      - low
      - The tile's width is held at 106.8 um at most.
-     - sign-off goals of both levels; the width goal names a figure that the
-       sign-off command does not measure, so ``make outline`` checks it
+     - sign-off goals of both levels, the tile's on its measured width
+       (``die_width_um``, 105.624 um in the release run tile-signoff-5);
+       ``make outline`` checks it too

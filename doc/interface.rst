@@ -10,14 +10,12 @@ at which valid and ready are both high.
 
 Every stream input goes straight into a register and every stream output comes
 straight from one. ``w_ready``, ``a_ready`` and ``r_valid`` are registers, so
-they never depend on an input in the same cycle. Two inputs do not yet keep
-the first rule in the RTL: ``r_ready`` also sets the result FIFO's count of
-stored results in the same cycle, through an adder, and ``a_valid`` reaches
-the enables of the activation port's clock gates. No path goes through the
-block from an input to an output, but these two paths are the longest from
-the inputs, and they miss setup against the neighbours' clock at SS (an
-open item of the README). Once ``r_valid`` is high,
-``r_valid`` and ``r_data`` hold until the beat is taken.
+they never depend on an input in the same cycle. ``a_valid`` passes only the
+acceptance gate on its way to the beat's valid flag and the ready registers,
+and ``r_ready`` only enables the loads of the output register and the result
+FIFO's read pointer. No path goes through the block from an input to an
+output. Once ``r_valid`` is high, ``r_valid`` and ``r_data`` hold until the
+beat is taken.
 
 
 Top ports

@@ -493,12 +493,27 @@ own port timing check's input hold +66.5 ps against neighbours at 320 ps).
 The routed repair keeps its 5 ps hold margin for every path. The output registers stay with
 the rest of the top, and their hold is padded where the neighbours need it.
 
-Two stream inputs pass through logic before their registers, against the
-rule that every stream input goes straight into a register: ``r_ready``
-sets the result FIFO's output load, which its count of stored results takes
-in the same cycle, and ``a_valid`` reaches the enables of the activation
-port's clock gates. Their paths are the longest from the inputs, and they
-miss setup against the neighbours at SS (the README's open items).
+Every stream input goes straight into a register. ``a_data`` loads the
+activation port's beat register, and ``a_valid`` reaches only the beat's
+valid flag and the two ready registers, through the acceptance gate and
+the ready select. The port counts each beat into the tile, bank, occupancy
+and step counts in the cycle after it is taken, from the beat's valid flag,
+and adds the beat in the register back wherever a count is read, so the
+port's behaviour is the same cycle for cycle. ``r_ready`` only enables the
+result FIFO's output register, its read pointer's step and the flag that
+hands a place back to the requests. The output register's next value is
+picked from the storage or the lanes without it, and every result is
+written into the free place at the write pointer, which advances only when
+the result is stored. A miter of each module against its form in release
+1.0 and a lockstep run of both tops are described under Sign-off and
+verification.
+
+In the routing stage the flow times the stream inputs against the
+neighbours' clock, and after detailed routing it takes out hold buffers
+on the inputs' shortest FF paths while 20 ps of hold slack stays, on the
+extracted routes, since the tree stage's estimate pads them for more than
+the routed layout needs. The routed repair that follows mends what the
+trim leaves short.
 
 Port setup and hold are also checked against an external clock at the latency
 of the neighbours, with the budgets above. That latency is 590 ps at SS. At FF
