@@ -41,6 +41,31 @@ define prove_equivalence
 	  status=$$?; tail -5 run.log; exit $$status
 endef
 
+# Sequential equivalence of a port's synthesized netlist with another RTL
+# form of it, from one cycle of both resets:
+# $(call prove_port_equivalence,WORK_DIR,REFERENCE_TOP,REFERENCE_SOURCES,TOP,SOURCES,LIBRARIES)
+# Registers are free, because the two forms hold different ones. The recipe
+# ends on a line "equivalence: " with equal, the designs differ, no answer
+# or could not run.
+define prove_port_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top $(2) -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+	gatesyn --top $(4) $(addprefix --lib ,$(6)) --threads $(FLOW_THREADS) --same-polarity -o $(1)/in/net.v $(5) \
+	  > $(1)/synth.log 2>&1
+	sed -e 's|@REFERENCE@|$(2)|' -e 's|@TOP@|$(4)|' -e "s|@LIBRARIES@|$(foreach library,$(6),'$(library)',)|" \
+	  -e 's|,]|]|' -e 's|@THREADS@|$(FLOW_THREADS)|' tools/port_equiv_job.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && /usr/bin/time -f '%e s wall, %M kB' eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; sed -n 's/^.*\] Verdict: //p' run.log; tail -n 1 run.log; \
+	  case $$status in \
+	    0) echo "equivalence: equal";; \
+	    1) echo "equivalence: the designs differ";; \
+	    2) echo "equivalence: no answer";; \
+	    *) echo "equivalence: could not run (exit $$status)";; \
+	  esac; \
+	  exit $$status
+endef
+
 # Check that the four tools answer before a run depends on them
 .PHONY: tools-present
 tools-present:
