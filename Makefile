@@ -12,6 +12,7 @@ help:
 	@echo "make tile         tile from synthesis to the placed database"
 	@echo "make top-place    top from synthesis to the placed database"
 	@echo "make vt-timing-report  Vt mix and timing of both routed databases"
+	@echo "make port-miter   changed ports proved equal to their release 1.0 forms"
 
 # Reference model and cases
 model:
@@ -83,6 +84,7 @@ pictures: build/sma_tile/final.def build/sma_tile/views/sma_tile.lef build/sma_t
 signoff:
 	bash checks/signoff_all.sh
 include checks/checks.mk
+include checks/ports.mk
 
 include flow/handoff.mk
 

@@ -171,6 +171,22 @@ def scale_capacitance(args):
     print(f"capacitance of {scaled} nets{'' if args.net is None else ' (' + args.net + ')'} scaled by {args.factor} in {args.output}")
 
 
+def replace_line(args):
+    # Copy the source with the one line that holds the text changed
+    lines = open(args.source).read().split("\n")
+    matches = [index for index, line in enumerate(lines) if args.old in line]
+    if len(matches) != 1:
+        fail(f"{len(matches)} lines of {args.source} hold '{args.old}'")
+    index = matches[0]
+    before = lines[index]
+    lines[index] = before.replace(args.old, args.new)
+    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+    open(args.output, "w").write("\n".join(lines))
+    print(f"line {index + 1} of {args.source} changed in {args.output}:")
+    print(f"  was: {before.strip()}")
+    print(f"  now: {lines[index].strip()}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -223,6 +239,13 @@ def main():
     command.add_argument("--factor", type=float, required=True)
     command.add_argument("--output", required=True)
     command.set_defaults(run=scale_capacitance)
+
+    command = commands.add_parser("replace-line", help="change the one line of a source that holds a text")
+    command.add_argument("--source", required=True)
+    command.add_argument("--old", required=True)
+    command.add_argument("--new", required=True)
+    command.add_argument("--output", required=True)
+    command.set_defaults(run=replace_line)
 
     args = parser.parse_args()
     args.run(args)

@@ -1,0 +1,40 @@
+# Changed ports against their release 1.0 forms
+
+PORTS := activation result_fifo
+PORT_FAULTS := build/port_faults
+
+.PHONY: release-forms port-miter port-miter-fault
+
+# Write the release forms again, from a clone that holds the release commit
+release-forms:
+	bash checks/release_1_0/generate.sh
+
+# Prove every output of each current port equal to its release form's
+port-miter:
+	@status=0; \
+	for port in $(PORTS); do bash checks/port_miter.sh $$port || status=1; done; \
+	exit $$status
+
+# Plant one changed line in a copy of each current port. The result FIFO then takes its
+# storage for empty when the pointers differ only in their wrap bits, and the activation port
+# counts a step from a staged tile number that beat_valid does not qualify.
+$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv: rtl/sma_top_result_fifo.sv checks/plant_fault.py
+	python3 checks/plant_fault.py replace-line --source $< --output $@ \
+	  --old 'assign storage_empty = write_pointer == read_pointer;' \
+	  --new 'assign storage_empty = write_pointer[2:0] == read_pointer[2:0];'
+
+$(PORT_FAULTS)/activation/sma_top_activation.sv: rtl/sma_top_activation.sv checks/plant_fault.py
+	python3 checks/plant_fault.py replace-line --source $< --output $@ \
+	  --old "assign beat_last = beat_valid & (beat_tile == 4'(TILES - 1));" \
+	  --new "assign beat_last = beat_tile == 4'(TILES - 1);"
+
+PORT_MUTANTS := $(PORT_FAULTS)/activation/sma_top_activation.sv $(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv
+
+# The miter must find each planted difference from reset, within 14 cycles
+port-miter-fault: $(PORT_MUTANTS)
+	$(call expect_failure,MODE=bmc DEPTH=14 ENGINE='abc bmc3' CURRENT=$(PORT_FAULTS)/activation/sma_top_activation.sv \
+	  WORK=$(PORT_FAULTS)/miter bash checks/port_miter.sh activation,\
+	  '^FAIL  miter activation: the forms differ after reset',$(PORT_FAULTS)/miter_activation.log)
+	$(call expect_failure,MODE=bmc DEPTH=14 ENGINE='abc bmc3' CURRENT=$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv \
+	  WORK=$(PORT_FAULTS)/miter bash checks/port_miter.sh result_fifo,\
+	  '^FAIL  miter result_fifo: the forms differ after reset',$(PORT_FAULTS)/miter_result_fifo.log)
