@@ -13,6 +13,7 @@ help:
 	@echo "make top-place    top from synthesis to the placed database"
 	@echo "make vt-timing-report  Vt mix and timing of both routed databases"
 	@echo "make port-miter   changed ports proved equal to their release 1.0 forms"
+	@echo "make port-lockstep  release 1.0 top beside the current top in the testbench"
 
 # Reference model and cases
 model:

@@ -3,7 +3,7 @@
 PORTS := activation result_fifo
 PORT_FAULTS := build/port_faults
 
-.PHONY: release-forms port-miter port-miter-fault
+.PHONY: release-forms port-miter port-lockstep port-miter-fault port-lockstep-fault
 
 # Write the release forms again, from a clone that holds the release commit
 release-forms:
@@ -14,6 +14,10 @@ port-miter:
 	@status=0; \
 	for port in $(PORTS); do bash checks/port_miter.sh $$port || status=1; done; \
 	exit $$status
+
+# Run the release top and the current top side by side in the testbench
+port-lockstep:
+	bash checks/lockstep.sh
 
 # Plant one changed line in a copy of each current port. The result FIFO then takes its
 # storage for empty when the pointers differ only in their wrap bits, and the activation port
@@ -38,3 +42,12 @@ port-miter-fault: $(PORT_MUTANTS)
 	$(call expect_failure,MODE=bmc DEPTH=14 ENGINE='abc bmc3' CURRENT=$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv \
 	  WORK=$(PORT_FAULTS)/miter bash checks/port_miter.sh result_fifo,\
 	  '^FAIL  miter result_fifo: the forms differ after reset',$(PORT_FAULTS)/miter_result_fifo.log)
+
+# The lockstep run must stop on each planted difference
+port-lockstep-fault: $(PORT_MUTANTS)
+	$(call expect_failure,SUBSTITUTE=rtl/sma_top_activation.sv:$(PORT_FAULTS)/activation/sma_top_activation.sv \
+	  STOP_AT_DIFFERENCE=1 WORK=$(PORT_FAULTS)/lockstep_activation bash checks/lockstep.sh,\
+	  '^FAIL  .*: the tops differ in compared cycle',$(PORT_FAULTS)/lockstep_activation.log)
+	$(call expect_failure,SUBSTITUTE=rtl/sma_top_result_fifo.sv:$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv \
+	  STOP_AT_DIFFERENCE=1 WORK=$(PORT_FAULTS)/lockstep_result_fifo bash checks/lockstep.sh,\
+	  '^FAIL  .*: the tops differ in compared cycle',$(PORT_FAULTS)/lockstep_result_fifo.log)
