@@ -14,6 +14,7 @@ help:
 	@echo "make vt-timing-report  Vt mix and timing of both routed databases"
 	@echo "make port-miter   changed ports proved equal to their release 1.0 forms"
 	@echo "make port-lockstep  release 1.0 top beside the current top in the testbench"
+	@echo "make port-equivalence  changed ports' netlists against their release 1.0 RTL"
 
 # Reference model and cases
 model:

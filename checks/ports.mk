@@ -2,8 +2,10 @@
 
 PORTS := activation result_fifo
 PORT_FAULTS := build/port_faults
+PORT_EQUIVALENCE := build/port_equivalence
 
-.PHONY: release-forms port-miter port-lockstep port-miter-fault port-lockstep-fault
+.PHONY: release-forms port-miter port-lockstep port-equivalence
+.PHONY: port-miter-fault port-lockstep-fault port-equivalence-fault
 
 # Write the release forms again, from a clone that holds the release commit
 release-forms:
@@ -18,6 +20,14 @@ port-miter:
 # Run the release top and the current top side by side in the testbench
 port-lockstep:
 	bash checks/lockstep.sh
+
+# Prove each current port's synthesized netlist equal to its release RTL
+port-equivalence: $(PORTS:%=port-equivalence-%)
+
+port-equivalence-%:
+	@echo "equivalence of the synthesized current $* with its release 1.0 RTL"
+	$(call prove_port_equivalence,$(PORT_EQUIVALENCE)/$*,sma_top_$*_r10,rtl/sma_pkg.sv checks/release_1_0/sma_top_$*_r10.sv,sma_top_$*,\
+	  rtl/sma_pkg.sv $(or $(PORT_CURRENT),rtl/sma_top_$*.sv),$(TILE_LIBRARIES))
 
 # Plant one changed line in a copy of each current port. The result FIFO then takes its
 # storage for empty when the pointers differ only in their wrap bits, and the activation port
@@ -51,3 +61,12 @@ port-lockstep-fault: $(PORT_MUTANTS)
 	$(call expect_failure,SUBSTITUTE=rtl/sma_top_result_fifo.sv:$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv \
 	  STOP_AT_DIFFERENCE=1 WORK=$(PORT_FAULTS)/lockstep_result_fifo bash checks/lockstep.sh,\
 	  '^FAIL  .*: the tops differ in compared cycle',$(PORT_FAULTS)/lockstep_result_fifo.log)
+
+# The equivalence check must find each planted difference
+port-equivalence-fault: $(PORT_MUTANTS)
+	$(call expect_failure,$(MAKE) -s --no-print-directory port-equivalence-activation \
+	  PORT_CURRENT=$(PORT_FAULTS)/activation/sma_top_activation.sv PORT_EQUIVALENCE=$(PORT_FAULTS)/equivalence,\
+	  '^equivalence: the designs differ',$(PORT_FAULTS)/equivalence_activation.log)
+	$(call expect_failure,$(MAKE) -s --no-print-directory port-equivalence-result_fifo \
+	  PORT_CURRENT=$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv PORT_EQUIVALENCE=$(PORT_FAULTS)/equivalence,\
+	  '^equivalence: the designs differ',$(PORT_FAULTS)/equivalence_result_fifo.log)
