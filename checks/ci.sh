@@ -21,6 +21,10 @@ step() {
 step tools make -s tools-present
 step model make -s model
 step cases make -s cases-unchanged
+step port-miter make -s port-miter
+step port-miter-fails make -s port-miter-fault
+step port-lockstep make -s port-lockstep
+step port-lockstep-fails make -s port-lockstep-fault
 step lock signoff lock
 step function-top signoff run signoff/sma_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
 step function-tile signoff run signoff/sma_tile.toml --only lock,design,bench --out build/signoff/ci-tile
