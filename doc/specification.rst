@@ -799,3 +799,53 @@ Check            Module                     Rule
 
 Only the reset and reset1 runs, which reset the engine with windows in flight,
 can fail ``lane_reset``.
+
+Ports against release 1.0
+-------------------------
+
+After release 1.0 the activation port (``sma_top_activation``) and the result
+FIFO (``sma_top_result_fifo``) were changed so that the stream inputs reach
+only registers. The activation port counts each beat from ``beat_valid`` in
+the cycle after it is taken, and the result FIFO picks its output register's
+next value without ``r_ready``. Both ports must behave as in release 1.0 in
+every cycle. Three checks compare them with renamed copies of the release 1.0
+modules in ``checks/release_1_0``. You write the copies again with
+``make release-forms``, from a clone that holds commit 9e0e414.
+
+================  ======================  =====================================================
+Check             Target                  Claim
+================  ======================  =====================================================
+miter             ``port-miter``          each port beside its release form, with the same
+                                          inputs: every output equal in every cycle after a
+                                          common reset, proved by k-induction of depth 2
+lockstep run      ``port-lockstep``       the release 1.0 top beside the current top in the
+                                          testbench, with its cases and random stalls on every
+                                          stream: every output of the top equal in every cycle
+port equivalence  ``port-equivalence``    each port's synthesized netlist sequentially equal to
+                                          its release 1.0 RTL from one reset cycle
+================  ======================  =====================================================
+
+The miter assumes nothing about the surroundings after the first cycle. It
+removes the assertions inside both forms, which state what the surroundings
+must do, and it holds past an overflow of the result FIFO too, because both
+forms count stored results modulo 16. The induction closes with asserted
+invariants that relate the two forms. The release form's registered counts
+equal the current form's counts plus the beat in its staging register, the
+staged beats agree while ``beat_valid`` is high, and the stored results agree
+wherever the read pointer can reach them. An activation column register is
+compared from its first strobe after the reset, because neither form resets it.
+
+The lockstep run uses the testbench unchanged, under a wrapper top that adds
+the release 1.0 top. It takes the bench's nine runs, then each test again with
+20% and 50% stalls and three seeds, 57 runs in the four-state simulator. It
+stops at the first difference, and the assertions inside the RTL must fire
+alike in both tops.
+
+Each check has a fault target (``port-miter-fault``, ``port-lockstep-fault``
+and ``port-equivalence-fault``) that changes one line in a copy of each port
+and must see the check fail. The result FIFO's copy takes its storage for
+empty when the pointers differ only in their wrap bits, and the activation
+port's copy counts a step from a staged tile number without ``beat_valid``.
+CI runs the miter, the lockstep run and their fault targets. The port
+equivalence takes several minutes at four threads and runs outside CI. None
+of these checks replaces the sign-off bench, equivalence or mutant checks.
