@@ -9,16 +9,16 @@ mode=${MODE:-prove}
 depth=${DEPTH:-2}
 time_limit=${TIME_LIMIT:-600}
 work=${WORK:-build/port_miter}
-name=${NAME:-$port}
+name=$port
 release=checks/release_1_0/sma_top_${port}_r10.sv
 miter=checks/port_miter_$port.sv
-start=checks/port_miter_start.sv
+start_file=checks/port_miter_start.sv
 
 # Fail when a tool or an input is missing
 for tool in sby yosys yices-smt2; do
   command -v "$tool" >/dev/null || { echo "FAIL  miter $name: missing tool $tool"; exit 1; }
 done
-for file in rtl/sma_pkg.sv "$current" "$release" "$miter" "$start"; do
+for file in rtl/sma_pkg.sv "$current" "$release" "$miter" "$start_file"; do
   [ -f "$file" ] || { echo "FAIL  miter $name: missing file $file"; exit 1; }
 done
 
@@ -35,7 +35,7 @@ depth $depth
 ${ENGINE:-smtbmc yices}
 
 [script]
-read_slang --top port_miter_$port sma_pkg.sv $(basename "$current") $(basename "$release") $(basename "$miter") $(basename "$start")
+read_slang --top port_miter_$port sma_pkg.sv $(basename "$current") $(basename "$release") $(basename "$miter") $(basename "$start_file")
 select -count t:\$check
 select -set miter_checks t:\$check a:src=port_miter_* %i
 select -count @miter_checks
@@ -47,7 +47,7 @@ rtl/sma_pkg.sv
 $current
 $release
 $miter
-$start
+$start_file
 JOB
 
 # Prove the job or find a difference
@@ -79,12 +79,16 @@ if [ "$mode" = bmc ] && [ $status -eq 0 ]; then
   echo "FAIL  miter $name: bounded proof only, no difference in $depth cycles ($seconds s)"
   exit 1
 fi
-# Name the first failing assertion by its line and cycle
-failed=$(grep -m 1 -o 'failed assertion .*' "$work/$name.log" | sed -n -E 's/.* at [^ ]*:([0-9]+)\.[0-9]+-[0-9.]+( step ([0-9]+))?$/\1 \3/p')
+
+# Name the first failing assertion by its source line and cycle
+failed=$(grep -m 1 -o 'failed assertion .*' "$work/$name.log" \
+  | sed -n -E 's/.* at ([^ ]*):([0-9]+)\.[0-9]+-[0-9.]+( step ([0-9]+))?$/\1 \2 \4/p')
 where=
 if [ -n "$failed" ]; then
-  read -r line cycle <<< "$failed"
-  where=", ${cycle:+in cycle $cycle, }$(sed -n "${line}p" "$miter" | sed 's/^ *//')"
+  read -r file line cycle <<< "$failed"
+  source=$miter
+  [ "$file" = "$(basename "$start_file")" ] && source=$start_file
+  where=", ${cycle:+in cycle $cycle, }$(sed -n "${line}p" "$source" | sed 's/^ *//')"
 fi
 if grep -q 'BMC failed' "$work/$name.log"; then
   echo "FAIL  miter $name: the forms differ after reset$where ($seconds s)"

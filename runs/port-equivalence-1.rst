@@ -60,9 +60,9 @@ of the two tops with ``!==`` between every pair of rising edges from the
 second reset edge on. It takes the bench's nine runs and then each of the
 eight tests with 20% and 50% stalls on ``w_valid``, ``a_valid`` and
 ``r_ready`` and seeds 1 to 3, from copies of the cases without their
-figures and cycle limits. The simulator is Poppy in four states, because it
-builds and runs a case in about a second where Verilator needed 84 s to build
-both tops.
+figures and cycle limits. The runs use the team's four-state simulator
+(see Tools of the flow), because it builds and runs a case in about a second
+where Verilator needed 84 s to build both tops.
 
 ::
 
