@@ -56,14 +56,15 @@ module port_miter_activation
     .column_data  (current_column_data)
   );
 
-  // Start both forms with a common reset in the first cycle
+  // Start both forms with a common reset
   logic started;
 
   port_miter_start u_start (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .reset_n (reset_n),
-    .started (started)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reset_n      (reset_n),
+    .ports_enable (ports_enable),
+    .started      (started)
   );
 
   // Mark the columns loaded since that reset. Neither form resets its column registers, and a

@@ -45,14 +45,15 @@ module port_miter_result_fifo (
     .r_data      (current_r_data)
   );
 
-  // Start both forms with a common reset in the first cycle
+  // Start both forms with a common reset. The result FIFO has no ports_enable.
   logic started;
 
   port_miter_start u_start (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .reset_n (reset_n),
-    .started (started)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reset_n      (reset_n),
+    .ports_enable (1'b0),
+    .started      (started)
   );
 
   // Compare every output
