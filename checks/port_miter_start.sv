@@ -21,6 +21,7 @@ module port_miter_start (
 
   assign started = cycle == 2'd2;
 
+  // Rule out the fourth count, which an induction step could otherwise start from
   always_comb begin
     assert (cycle != 2'd3);
   end
