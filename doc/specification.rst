@@ -825,10 +825,13 @@ port equivalence  ``port-equivalence``    each port's synthesized netlist sequen
                                           its release 1.0 RTL from one reset cycle
 ================  ======================  =====================================================
 
-The miter assumes nothing about the surroundings after the first cycle. It
-removes the assertions inside both forms, which state what the surroundings
-must do, and it holds past an overflow of the result FIFO too, because both
-forms count stored results modulo 16. The induction closes with asserted
+The miter begins as every reset of the top begins at the port's pins, with
+``rst_n`` low in the first cycle and ``reset_n`` and ``ports_enable`` low in
+the second, because the top registers ``rst_n`` into both. Every input is
+free from the third cycle on, so the miter assumes nothing else about the
+surroundings. It removes the assertions inside both forms, which state what
+the surroundings must do, and it holds past an overflow of the result FIFO
+too, because both forms count stored results modulo 16. The induction closes with asserted
 invariants that relate the two forms. The release form's registered counts
 equal the current form's counts plus the beat in its staging register, the
 staged beats agree while ``beat_valid`` is high, and the stored results agree

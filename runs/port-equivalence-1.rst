@@ -6,19 +6,25 @@ release 1.0, so that the stream inputs reach only registers. The change was
 meant to keep both ports' behaviour cycle for cycle. This run proves that for
 each port on its own and shows it for the whole top in simulation, against
 the release 1.0 forms that ``checks/release_1_0/generate.sh`` writes from
-commit 9e0e414. It was run on commit 546bd2a.
+commit 9e0e414. The miter and the lockstep run were run on commit e15f64d,
+and the equivalence check on e3c02a8, whose inputs are the same. The CI
+steps of both checks and of their planted faults took 3 min 18 s together
+in a clean clone with an empty home.
 
 Miter
 -----
 
 ``make port-miter`` puts each port beside its release form with the same
-inputs and asserts every output equal in every cycle after a reset held in
-the first cycle. Every input is free after that cycle, so no assumption on
-the surroundings is made. The assertions inside both forms are removed from
-the miter, because they state what the surroundings must do (22 of the
-miter's own checks are kept for the activation port and 66 of the forms
-removed, 17 and 4 for the result FIFO). The engine is smtbmc with Yices
-2.7.0 under SBY 0.68 and Yosys 0.69 with its SystemVerilog reader.
+inputs and asserts every output equal in every cycle from the third on. The
+first two cycles are assumed to be those of any reset of the top, as seen at
+the port's pins. ``rst_n`` is low in the first cycle, and ``reset_n`` and
+``ports_enable`` are low in the second, because the top registers ``rst_n``
+into both. Every input is free after that, so nothing else is assumed about
+the surroundings. The assertions inside both forms are removed from the
+miter, because they state what the surroundings must do (24 of the miter's
+own checks are kept for the activation port and 66 of the forms removed, 19
+and 4 for the result FIFO). The engine is smtbmc with Yices 2.7.0 under
+SBY 0.68 and Yosys 0.69 with its SystemVerilog reader.
 
 Induction does not close unaided. Without the relating invariants it failed
 at depth 4 for the activation port (on ``step_ready``) and at depths 4 and 8
@@ -40,15 +46,21 @@ An activation column register is compared from its first strobe after the
 reset, because neither form resets it, and a ``beat_valid`` left over from
 power-up can load it at the reset edge with unlike contents.
 
-================  ====================  ========  =================
-Port              Result                Depth     Time
-================  ====================  ========  =================
-activation        proved by induction   2         25 s, one thread
-result FIFO       proved by induction   2         3 s, one thread
-================  ====================  ========  =================
+================  ====================  ========  ====================
+Port              Result                Depth     Time, one thread
+================  ====================  ========  ====================
+activation        proved by induction   2         94 to 134 s
+result FIFO       proved by induction   2         3 s
+================  ====================  ========  ====================
 
-Both also close at depth 1. The activation port needed one more invariant
-there, that no column is marked loaded before the first cycle has passed.
+Both also close at depth 1, the activation port with one more invariant,
+that no column is marked loaded before the compared cycles begin. A first
+form of the miter held both resets low together in the first cycle, and it
+proved the activation port in 25 to 36 s. It was replaced, because a reset
+of the top does not bring ``rst_n`` and ``reset_n`` low in the same cycle
+when ``reset_n`` was high before. The third cycle is then where the
+comparison can begin, since both forms evolve from power-up contents
+through the first edge.
 
 Lockstep run
 ------------
@@ -95,9 +107,9 @@ cycles with ``abc bmc3``.
 ==================  ===========================================  ============================================  ===========
 Planted difference  Miter                                        Lockstep run                                  Equivalence
 ==================  ===========================================  ============================================  ===========
-activation          differs in cycle 1 on ``step_ready``, 6 s    first run (workload), compared cycle 91,      differs,
+activation          differs in cycle 2 on ``step_ready``, 7 s    first run (workload), compared cycle 91,      differs,
                                                                  ``w_ready`` 0 against 1                       5.8 s
-result FIFO         differs in cycle 11 on ``r_valid``, 3 s      run 16 (layer, seed 1, 20% stalls),           differs,
+result FIFO         differs in cycle 12 on ``r_valid``, 3 s      run 16 (layer, seed 1, 20% stalls),           differs,
                                                                  compared cycle 252, ``r_valid`` 0 against 1   1.5 s
 ==================  ===========================================  ============================================  ===========
 

@@ -80,4 +80,4 @@ top-route-30,2026-12-21,uncommitted,sma_top,final,10.6,0.0,8.2,0,,,,trial: top-r
 top-route-31,2026-12-21,e924172,sma_top,final,-55.8,-4301.7,5.2,0,,,,trial on branch port-inputs: result FIFO output value picked without r_ready (RTL B3) and 20 ps kept by the trim; r_ready +20.3 ps; a_valid -37.0 ps (to steps_ahead); requantize lanes -55.8 ps after synthesis moved; not kept; see top-route-33.rst
 top-route-32,2026-12-21,cd65ebc,sma_top,final,0.6,0.0,13.4,0,,,,branch port-timing: activation port counts beats from beat_valid (RTL A2) with RTL B3; flow N and the trim; port timing (layout's parasitics) 12 of 12 pass (input setup +12.8 ps at SS); sign-off run of timing and logic checks: slack FAIL setup -9.1 ps at SS (u_tile[12]/res_data[67] to u_drain.sums[67]; 5 endpoints); port skew 24.6 ps; equiv; rtl; electrical; clocks PASS; see top-route-33.rst
 top-route-33,2026-12-21,2234727,sma_top,final,14.6,0.0,13.4,0,,,,branch port-timing: top-route-32 with the routed repair aimed at 15 ps of setup (six cells added); whole top sign-off run on it: 27 checks pass; levels and record fail from how the run was made (tile run on other RTL; no row for its configuration name); setup +0.2 ps at SS; hold +12.9 ps at FF; port skew 24.5 ps; IR VDD 0.90% and VSS 1.36%; power 129.06 mW; own port timing on its parasitics 12 of 12 pass (input setup +7.3 ps); see top-route-33.rst
-port-equivalence-1,2026-12-21,546bd2a,sma_top,equivalence,,,,,,,,activation port and result FIFO against release 1.0: miter proved by k-induction of depth 2 with relating invariants (25 s and 3 s); lockstep run 57 of 57 pass with 134722 cycles equal; synthesized ports sequentially equal to the release RTL (248 s and 119 s); each check fails on both planted differences; see port-equivalence-1.rst
+port-equivalence-1,2026-12-21,e15f64d,sma_top,equivalence,,,,,,,,activation port and result FIFO against release 1.0: miter proved by k-induction of depth 2 with relating invariants (94 to 134 s and 3 s); lockstep run 57 of 57 pass with 134722 cycles equal; synthesized ports sequentially equal to the release RTL (248 s and 119 s); each check fails on both planted differences; see port-equivalence-1.rst
