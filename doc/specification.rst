@@ -822,7 +822,7 @@ lockstep run      ``port-lockstep``       the release 1.0 top beside the current
                                           testbench, with its cases and random stalls on every
                                           stream: every output of the top equal in every cycle
 port equivalence  ``port-equivalence``    each port's synthesized netlist sequentially equal to
-                                          its release 1.0 RTL from one reset cycle
+                                          its release 1.0 RTL after one cycle of both resets
 ================  ======================  =====================================================
 
 The miter begins as every reset of the top begins at the port's pins, with
@@ -831,12 +831,13 @@ the second, because the top registers ``rst_n`` into both. Every input is
 free from the third cycle on, so the miter assumes nothing else about the
 surroundings. It removes the assertions inside both forms, which state what
 the surroundings must do, and it holds past an overflow of the result FIFO
-too, because both forms count stored results modulo 16. The induction closes with asserted
-invariants that relate the two forms. The release form's registered counts
-equal the current form's counts plus the beat in its staging register, the
-staged beats agree while ``beat_valid`` is high, and the stored results agree
-wherever the read pointer can reach them. An activation column register is
-compared from its first strobe after the reset, because neither form resets it.
+too, because both forms count stored results modulo 16. The induction closes
+with asserted invariants that relate the two forms. The release form's
+registered counts equal the current form's counts plus the beat in its
+staging register, the staged beats agree while ``beat_valid`` is high, and
+the stored results agree wherever the read pointer can reach them. An
+activation column register is compared from its first strobe after the
+reset, because neither form resets it.
 
 The lockstep run uses the testbench unchanged, under a wrapper top that adds
 the release 1.0 top. It takes the bench's nine runs, then each test again with
