@@ -12,6 +12,9 @@ help:
 	@echo "make tile         tile from synthesis to the placed database"
 	@echo "make top-place    top from synthesis to the placed database"
 	@echo "make vt-timing-report  Vt mix and timing of both routed databases"
+	@echo "make port-miter   changed ports proved equal to their release 1.0 forms"
+	@echo "make port-lockstep  release 1.0 top beside the current top in the testbench"
+	@echo "make port-equivalence  changed ports' netlists against their release 1.0 RTL"
 
 # Reference model and cases
 model:
@@ -83,6 +86,7 @@ pictures: build/sma_tile/final.def build/sma_tile/views/sma_tile.lef build/sma_t
 signoff:
 	bash checks/signoff_all.sh
 include checks/checks.mk
+include checks/ports.mk
 
 include flow/handoff.mk
 
