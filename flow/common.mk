@@ -29,3 +29,20 @@ define stream_gds
 	  -rd design=$(1) -rd source=$(2) -rd target=$@ -r $(STREAM_SCRIPT) > $(6) 2>&1
 	test -s $@
 endef
+
+# Extraction rules of the layout flow, written from the kit's with each
+# metal's resistance, ground and coupling capacitance scaled by the
+# factors given as LAYER:RESISTANCE:GROUND:COUPLING. Factors of 1 leave
+# the kit's values.
+EXTRACTION_DIR := build/extraction
+export EXTRACTION_RULES := $(EXTRACTION_DIR)/rcx_patterns.rules
+EXTRACTION_FACTORS := M2:1.0:1.0:1.0 M3:1.0:1.0:1.0 M4:1.0:1.0:1.0 M5:1.0:1.0:1.0 M6:1.0:1.0:1.0 M7:1.0:1.0:1.0
+
+.PHONY: extraction-always
+extraction-always:
+
+$(EXTRACTION_DIR)/stamp: flow/common/extraction_rules.py $(PLATFORM)/rcx_patterns.rules extraction-always
+	$(call stamp,$(EXTRACTION_FACTORS))
+
+$(EXTRACTION_RULES): $(EXTRACTION_DIR)/stamp
+	python3 flow/common/extraction_rules.py --rules $(PLATFORM)/rcx_patterns.rules --output $@ $(EXTRACTION_FACTORS)

@@ -46,3 +46,56 @@ vt-timing-report-fault: $(VT_TIMING_SESSIONS)
 	$(call expect_failure,python3 flow/report/vt_timing.py --output $(VT_TIMING_FAULTS)/vt_timing.rst \
 	  $(VT_TIMING_FAULTS)/sessions/*.tsv,'^ERROR  unparsed line 12 of .*sma_top.FF.shift.tsv',\
 	  $(VT_TIMING_FAULTS)/unparsed.log)
+
+# Extraction of a routed level against sign-off's, net by net and layer
+# by layer, with the level timed at SS and FF on sign-off's parasitics,
+# on the layout's own and on the flow's extraction as now set. Name
+# another layout, sign-off run or tile views by the variables below.
+PARASITICS_LEVEL ?= sma_top
+PARASITICS_LAYOUT ?= build/$(PARASITICS_LEVEL)
+PARASITICS_SIGNOFF ?= build/signoff/$(PARASITICS_LEVEL)/parasitics
+PARASITICS_TILE_VIEWS ?= $(TOP_VIEWS)
+PARASITICS_FIGURES ?= $(PARASITICS_SIGNOFF)/../report.json
+PARASITICS_DIR ?= build/reports/parasitics/$(PARASITICS_LEVEL)
+PARASITICS_SESSIONS := $(foreach source,signoff layout flow,$(foreach corner,SS FF,$(PARASITICS_DIR)/$(source).$(corner).tsv))
+
+# Time the layout on one set of parasitics:
+# $(call parasitics_session,SOURCE,CORNER,SPEF or extract)
+define parasitics_session
+$(PARASITICS_DIR)/$(1).$(2).tsv: $(PARASITICS_LAYOUT)/final.odb $(if $(filter extract,$(3)),$(EXTRACTION_RULES) flow/common/extraction.tcl,$(3)) \
+  flow/report/parasitics_timing.tcl flow/tile/platform.tcl
+	@mkdir -p $$(@D)
+	rm -f $$@
+	LEVEL=$(PARASITICS_LEVEL) CORNER=$(2) DATABASE=$(PARASITICS_LAYOUT)/final.odb PARASITICS=$(3) \
+	  TILE_VIEWS=$(PARASITICS_TILE_VIEWS) OUTPUT=$$@ $$(call lay_out,flow/report/parasitics_timing.tcl,$$(@:.tsv=.log))
+	test -s $$@
+endef
+$(foreach corner,SS FF,$(eval $(call parasitics_session,signoff,$(corner),$(PARASITICS_SIGNOFF)/$(corner).spef)))
+$(foreach corner,SS FF,$(eval $(call parasitics_session,layout,$(corner),$(PARASITICS_LAYOUT)/final.spef)))
+$(foreach corner,SS FF,$(eval $(call parasitics_session,flow,$(corner),extract)))
+
+PARASITICS_COMPARISON = python3 flow/report/parasitics.py --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --def $(PARASITICS_LAYOUT)/final.def \
+  --reference signoff $(PARASITICS_SIGNOFF)/SS.spef $(1)/signoff.SS.tsv $(1)/signoff.FF.tsv \
+  --candidate layout $(PARASITICS_LAYOUT)/final.spef $(1)/layout.SS.tsv $(1)/layout.FF.tsv \
+  --candidate flow $(PARASITICS_DIR)/flow.SS.tsv.spef $(1)/flow.SS.tsv $(1)/flow.FF.tsv \
+  --figures $(PARASITICS_FIGURES) --output $(2)/report.rst --nets $(2)/nets.tsv
+
+.PHONY: parasitics-report parasitics-report-fault
+parasitics-report: $(PARASITICS_SESSIONS) flow/report/parasitics.py $(PARASITICS_LAYOUT)/final.def
+	$(call PARASITICS_COMPARISON,$(PARASITICS_DIR),$(PARASITICS_DIR))
+
+# The comparison must stop on a session that a missing SPEF ended, and
+# on a session's file that was cut short
+PARASITICS_FAULTS := $(PARASITICS_DIR)/faults
+parasitics-report-fault: $(PARASITICS_SESSIONS)
+	rm -rf $(PARASITICS_FAULTS)
+	mkdir -p $(PARASITICS_FAULTS)
+	$(call expect_failure,LEVEL=$(PARASITICS_LEVEL) CORNER=SS DATABASE=$(PARASITICS_LAYOUT)/final.odb \
+	  PARASITICS=$(PARASITICS_FAULTS)/missing.spef TILE_VIEWS=$(PARASITICS_TILE_VIEWS) \
+	  OUTPUT=$(PARASITICS_FAULTS)/signoff.SS.tsv $(call lay_out,flow/report/parasitics_timing.tcl,$(PARASITICS_FAULTS)/session.log),\
+	  '^ERROR  $(PARASITICS_LEVEL) SS missing.spef: missing or empty input .*missing.spef',$(PARASITICS_FAULTS)/missing_spef.log)
+	cp $(PARASITICS_SESSIONS) $(PARASITICS_FAULTS)/
+	sed -i '$$d' $(PARASITICS_FAULTS)/layout.FF.tsv
+	$(call expect_failure,$(call PARASITICS_COMPARISON,$(PARASITICS_FAULTS),$(PARASITICS_FAULTS)),\
+	  '^ERROR  .*layout.FF.tsv is not a whole timing session',$(PARASITICS_FAULTS)/cut_short.log)

@@ -99,6 +99,16 @@ $(TOP_BUILD)/reports/route_estimate.rpt: $(TOP_STAMPS)/route_estimate
 	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/route_estimate.tcl,$(TOP_LOGS)/route_estimate.log)
 	test -s $@
 
+# Time the final top again on the flow's present extraction, without
+# changing it, into reports/retime.rpt. The final database is not a
+# prerequisite, so that a layout made elsewhere can be timed by naming
+# its folder as TOP_BUILD.
+.PHONY: top-retime
+top-retime: $(EXTRACTION_RULES) flow/top/retime.tcl flow/common/extraction.tcl
+	@mkdir -p $(TOP_LOGS)
+	test -s $(TOP_BUILD)/final.odb
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/retime.tcl,$(TOP_LOGS)/retime.log)
+
 # Pictures of the placed and the final top, drawn by OpenROAD from the
 # DEF, because the layout tool draws none and its database is not
 # OpenROAD's
