@@ -32,11 +32,20 @@ endef
 
 # Extraction rules of the layout flow, written from the kit's with each
 # metal's resistance, ground and coupling capacitance scaled by the
-# factors given as LAYER:RESISTANCE:GROUND:COUPLING. Factors of 1 leave
-# the kit's values.
+# factors given as LAYER:RESISTANCE:GROUND:COUPLING. The capacitance
+# factors bring each metal's capacitance per um to what sign-off extracts
+# from the same rules: the layout's own extraction read M2 22% and M3 to
+# M5 3 to 7% above it, and M6 and M7 2 to 4% below (run extraction-1).
+# Sign-off also puts the whole coupling of a straight wire at its far
+# end, where the layout's extraction spreads it along the wire, so a long
+# wire reads slower there: M6 and M7, on which the H-tree runs up to
+# 230 um without a via, get a quarter more resistance to stand for it,
+# which brought the tile clock pins from 8 to 16 ps early to within
+# 3.4 ps of sign-off's.
 EXTRACTION_DIR := build/extraction
 export EXTRACTION_RULES := $(EXTRACTION_DIR)/rcx_patterns.rules
-EXTRACTION_FACTORS := M2:1.0:1.0:1.0 M3:1.0:1.0:1.0 M4:1.0:1.0:1.0 M5:1.0:1.0:1.0 M6:1.0:1.0:1.0 M7:1.0:1.0:1.0
+EXTRACTION_FACTORS := M2:1.0:0.824:0.824 M3:1.0:0.931:0.931 M4:1.0:0.966:0.966 M5:1.0:0.931:0.931 \
+  M6:1.25:1.024:1.024 M7:1.25:1.042:1.042
 
 .PHONY: extraction-always
 extraction-always:

@@ -52,7 +52,8 @@ $(TILE_STAMPS)/cts: $(TILE_BUILD)/placed.odb flow/tile/cts.tcl $(TILE_SESSION) $
 $(TILE_STAMPS)/route: $(TILE_BUILD)/cts.odb flow/tile/route.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
 	$(call stamp,$(LAYOUT_VERSION))
 
-$(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb flow/tile/final.tcl $(TILE_SESSION) $(TILE_SDC) tile-always
+$(TILE_STAMPS)/final: $(TILE_BUILD)/route.odb flow/tile/final.tcl $(TILE_SESSION) $(TILE_SDC) \
+  $(EXTRACTION_RULES) flow/common/extraction.tcl tile-always
 	$(call stamp,$(LAYOUT_VERSION))
 
 tile_script_floorplan := flow/tile/floorplan.tcl

@@ -62,10 +62,12 @@ TOP_CORNER_VIEWS := $(TOP_SESSION_VIEWS) $(TOP_VIEWS)/sma_tile_FF.lib
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/placed.odb $(TOP_CORNER_VIEWS) flow/top/cts.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call stamp,$(LAYOUT_VERSION) $(TOP_GATED_TREE_OPTIONS) $(TOP_TREE_OPTIONS))
 
-$(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb $(TOP_CORNER_VIEWS) flow/top/route.tcl $(TOP_ROUTE_HOOKS) $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb $(TOP_CORNER_VIEWS) flow/top/route.tcl $(TOP_ROUTE_HOOKS) $(TOP_SESSION) $(TOP_SDC) \
+  $(EXTRACTION_RULES) flow/common/extraction.tcl top-always
 	$(call stamp,$(LAYOUT_VERSION))
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb $(TOP_CORNER_VIEWS) flow/top/final.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb $(TOP_CORNER_VIEWS) flow/top/final.tcl $(TOP_SESSION) $(TOP_SDC) \
+  $(EXTRACTION_RULES) flow/common/extraction.tcl top-always
 	$(call stamp,$(LAYOUT_VERSION))
 
 top_script_floorplan := flow/top/floorplan.tcl

@@ -3,6 +3,7 @@
 set timing_corners {SS FF}
 set clock_tree_built 1
 source flow/tile/session.tcl
+source flow/common/extraction.tcl
 open_stage route
 
 # Fill every gap in the rows with plain fill of each threshold flavour,
@@ -17,7 +18,7 @@ save_stage final
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build_dir/final.v
 
 # Extract the routed wires and time them at both corners
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final

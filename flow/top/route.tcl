@@ -3,6 +3,7 @@
 set timing_corners {SS FF}
 set clock_tree_built 1
 source flow/top/session.tcl
+source flow/common/extraction.tcl
 open_stage cts
 
 # Take out the hold padding that the stream inputs carry beyond need on the
@@ -130,11 +131,11 @@ detailed_route {*}$route_layers -output_drc $report_dir/route_drc.rpt
 # The global routes' estimate reads the clock later than extraction does,
 # so time the inputs against the neighbours again on the extracted routes
 # before the routed repair
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics
 time_inputs_against_neighbours
 trim_input_padding 20.0
 detailed_route {*}$route_layers -output_drc $report_dir/trim_drc.rpt
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics
 time_inputs_against_neighbours
 
 # Repair on the extracted routes what detailed routing cost, and route the
