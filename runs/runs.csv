@@ -80,3 +80,5 @@ top-route-30,2026-12-21,uncommitted,sma_top,final,10.6,0.0,8.2,0,,,,trial: top-r
 top-route-31,2026-12-21,e924172,sma_top,final,-55.8,-4301.7,5.2,0,,,,trial on branch port-inputs: result FIFO output value picked without r_ready (RTL B3) and 20 ps kept by the trim; r_ready +20.3 ps; a_valid -37.0 ps (to steps_ahead); requantize lanes -55.8 ps after synthesis moved; not kept; see top-route-33.rst
 top-route-32,2026-12-21,cd65ebc,sma_top,final,0.6,0.0,13.4,0,,,,branch port-timing: activation port counts beats from beat_valid (RTL A2) with RTL B3; flow N and the trim; port timing (layout's parasitics) 12 of 12 pass (input setup +12.8 ps at SS); sign-off run of timing and logic checks: slack FAIL setup -9.1 ps at SS (u_tile[12]/res_data[67] to u_drain.sums[67]; 5 endpoints); port skew 24.6 ps; equiv; rtl; electrical; clocks PASS; see top-route-33.rst
 top-route-33,2026-12-21,2234727,sma_top,final,14.6,0.0,13.4,0,,,,branch port-timing: top-route-32 with the routed repair aimed at 15 ps of setup (six cells added); whole top sign-off run on it: 27 checks pass; levels and record fail from how the run was made (tile run on other RTL; no row for its configuration name); setup +0.2 ps at SS; hold +12.9 ps at FF; port skew 24.5 ps; IR VDD 0.90% and VSS 1.36%; power 129.06 mW; own port timing on its parasitics 12 of 12 pass (input setup +7.3 ps); see top-route-33.rst
+extraction-1,2026-12-21,6681861,sma_top,final (timed again),-0.3,-0.3,13.0,,,72019,,top-route-33's layout timed again with the flow's extraction rules scaled by metal (capacitance to sign-off's per um; M6 and M7 resistance x1.25 for sign-off's far-end coupling); was +14.6 setup and +13.4 hold; sign-off on the same layout +0.2 and +12.9; tile clock pins -3.4 to +2.2 ps from sign-off's (were -16.2 to -8.2); FF setup +209.1 against sign-off +223.3 (port budgets read apart by the timer); see extraction-1.rst
+extraction-1,2026-12-21,6681861,sma_tile,final (timed again),23.5,0.0,4.6,,,,,release 1.0's tile timed again one corner a session with the same extraction rules; was +19.5 setup and +5.1 hold; sign-off +26.2 and +5.2; see extraction-1.rst
