@@ -193,6 +193,7 @@ foreach path [find_timing_paths -path_delay $side -group_path_count $path_count 
   set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
+    if {$pin eq "" || $pin eq "NULL"} continue
     set arrival [get_property $point arrival]
     if {$previous ne ""} {
       lappend stages [get_full_name $pin] [format %.3f [expr {$arrival - $previous}]]
