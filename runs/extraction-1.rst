@@ -218,3 +218,9 @@ What failed or was not checked
   wire setting in ``flow/top/session.tcl``) are unchanged.
 - The tile's figures come from the release's tile, timed again in the
   layout tool, not from a new tile layout.
+- The timing session (``flow/report/parasitics_timing.tcl``) also runs in
+  OpenROAD on the DEF, where it gave sign-off's own worst slacks on
+  sign-off's SPEF (+0.16 ps setup and +34.63 ps hold at SS) and the tile
+  clock pin arrivals quoted above, but stopped at the list of worst paths
+  on an object that the timer returned empty. The comparison's sessions
+  run in the layout tool, where the script completes.
