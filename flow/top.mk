@@ -62,10 +62,12 @@ TOP_CORNER_VIEWS := $(TOP_SESSION_VIEWS) $(TOP_VIEWS)/sma_tile_FF.lib
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/placed.odb $(TOP_CORNER_VIEWS) flow/top/cts.tcl $(TOP_SESSION) $(TOP_SDC) top-always
 	$(call stamp,$(LAYOUT_VERSION) $(TOP_GATED_TREE_OPTIONS) $(TOP_TREE_OPTIONS))
 
-$(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb $(TOP_CORNER_VIEWS) flow/top/route.tcl $(TOP_ROUTE_HOOKS) $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/route: $(TOP_BUILD)/cts.odb $(TOP_CORNER_VIEWS) flow/top/route.tcl $(TOP_ROUTE_HOOKS) $(TOP_SESSION) $(TOP_SDC) \
+  $(EXTRACTION_RULES) flow/common/extraction.tcl top-always
 	$(call stamp,$(LAYOUT_VERSION))
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb $(TOP_CORNER_VIEWS) flow/top/final.tcl $(TOP_SESSION) $(TOP_SDC) top-always
+$(TOP_STAMPS)/final: $(TOP_BUILD)/route.odb $(TOP_CORNER_VIEWS) flow/top/final.tcl $(TOP_SESSION) $(TOP_SDC) \
+  $(EXTRACTION_RULES) flow/common/extraction.tcl top-always
 	$(call stamp,$(LAYOUT_VERSION))
 
 top_script_floorplan := flow/top/floorplan.tcl
@@ -98,6 +100,16 @@ $(TOP_BUILD)/reports/route_estimate.rpt: $(TOP_STAMPS)/route_estimate
 	rm -f $@
 	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/route_estimate.tcl,$(TOP_LOGS)/route_estimate.log)
 	test -s $@
+
+# Time the final top again on the flow's present extraction, without
+# changing it, into reports/retime.rpt. The final database is not a
+# prerequisite, so that a layout made elsewhere can be timed by naming
+# its folder as TOP_BUILD.
+.PHONY: top-retime
+top-retime: $(EXTRACTION_RULES) flow/top/retime.tcl flow/common/extraction.tcl
+	@mkdir -p $(TOP_LOGS)
+	test -s $(TOP_BUILD)/final.odb
+	TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_VIEWS) $(call lay_out,flow/top/retime.tcl,$(TOP_LOGS)/retime.log)
 
 # Pictures of the placed and the final top, drawn by OpenROAD from the
 # DEF, because the layout tool draws none and its database is not
