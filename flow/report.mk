@@ -31,18 +31,30 @@ $(VT_TIMING_DIR)/sma_top.%.tsv: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $
   $(TOP_VIEWS)/sma_tile.lef $(TOP_VIEWS)/sma_tile_SS.lib $(TOP_VIEWS)/sma_tile_FF.lib $(VT_TIMING_SCRIPTS)
 	$(call time_layout,$@,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef)
 
-# The report must stop on a session whose parasitics are missing, and on a
-# line that it cannot parse
+# The report must stop on a session whose database or parasitics are
+# missing, on a database with a flop off the clock, on a line that it
+# cannot parse and on a session without its clock cells
 VT_TIMING_FAULTS := build/reports/faults/vt_timing
+vt_timing_fault_session = LEVEL=sma_tile CORNER=SS MODE=func DATABASE=$(1) PARASITICS=$(2) \
+  OUTPUT=$(VT_TIMING_FAULTS)/sma_tile.SS.func.tsv $(call lay_out,flow/report/vt_timing.tcl,$(VT_TIMING_FAULTS)/session.log)
 vt-timing-report-fault: $(VT_TIMING_SESSIONS)
 	rm -rf $(VT_TIMING_FAULTS)
-	mkdir -p $(VT_TIMING_FAULTS)/sessions
-	$(call expect_failure,LEVEL=sma_tile CORNER=SS MODE=func DATABASE=$(TILE_BUILD)/final.odb \
-	  PARASITICS=$(VT_TIMING_FAULTS)/missing.spef OUTPUT=$(VT_TIMING_FAULTS)/sma_tile.SS.func.tsv \
-	  $(call lay_out,flow/report/vt_timing.tcl,$(VT_TIMING_FAULTS)/session.log),\
+	mkdir -p $(VT_TIMING_FAULTS)/unparsed $(VT_TIMING_FAULTS)/unclocked
+	$(call expect_failure,$(call vt_timing_fault_session,$(VT_TIMING_FAULTS)/missing.odb,$(TILE_BUILD)/final.spef),\
+	  '^ERROR  sma_tile func SS: missing or empty input .*missing.odb',$(VT_TIMING_FAULTS)/missing_database.log)
+	$(call expect_failure,$(call vt_timing_fault_session,$(TILE_BUILD)/final.odb,$(VT_TIMING_FAULTS)/missing.spef),\
 	  '^ERROR  sma_tile func SS: missing or empty input .*missing.spef',$(VT_TIMING_FAULTS)/missing_spef.log)
-	cp $(VT_TIMING_SESSIONS) $(VT_TIMING_FAULTS)/sessions/
-	sed -i '/^setup/a slack -3.0' $(VT_TIMING_FAULTS)/sessions/sma_top.FF.shift.tsv
+	DATABASE=$(TILE_BUILD)/final.odb OUTPUT=$(VT_TIMING_FAULTS)/cut_clock.odb \
+	  $(call lay_out,flow/report/cut_clock.tcl,$(VT_TIMING_FAULTS)/cut_clock.log)
+	$(call expect_failure,$(call vt_timing_fault_session,$(VT_TIMING_FAULTS)/cut_clock.odb,$(TILE_BUILD)/final.spef),\
+	  '^ERROR  sma_tile func SS: the clock reaches [0-9]+ of [0-9]+ flops',$(VT_TIMING_FAULTS)/cut_clock_session.log)
+	cp $(VT_TIMING_SESSIONS) $(VT_TIMING_FAULTS)/unparsed/
+	cp $(VT_TIMING_SESSIONS) $(VT_TIMING_FAULTS)/unclocked/
+	sed -i '/^setup/a slack -3.0' $(VT_TIMING_FAULTS)/unparsed/sma_top.FF.shift.tsv
+	sed -i '/^clock\t/d' $(VT_TIMING_FAULTS)/unclocked/sma_tile.SS.func.tsv
 	$(call expect_failure,python3 flow/report/vt_timing.py --output $(VT_TIMING_FAULTS)/vt_timing.rst \
-	  $(VT_TIMING_FAULTS)/sessions/*.tsv,'^ERROR  unparsed line 12 of .*sma_top.FF.shift.tsv',\
+	  $(VT_TIMING_FAULTS)/unparsed/*.tsv,'^ERROR  unparsed line [0-9]+ of .*sma_top.FF.shift.tsv: slack -3.0',\
 	  $(VT_TIMING_FAULTS)/unparsed.log)
+	$(call expect_failure,python3 flow/report/vt_timing.py --output $(VT_TIMING_FAULTS)/vt_timing.rst \
+	  $(VT_TIMING_FAULTS)/unclocked/*.tsv,'^ERROR  .*sma_tile.SS.func.tsv lacks clock cells',\
+	  $(VT_TIMING_FAULTS)/unclocked.log)

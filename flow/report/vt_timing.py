@@ -13,6 +13,11 @@ CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 CELL_KINDS = ("SLVT", "LVT", "RVT", "taps", "fill", "decap", "macros")
 CHECKS = ("setup", "hold")
+CLOCK_KINDS = ("buffer", "inverter", "gate")
+KIND_NAMES = {"buffer": "buffer", "inverter": "inverter", "gate": "clock gate"}
+PLACE_NAMES = {"tree": "no", "gated": "yes"}
+FLAVOURS = ("SLVT", "LVT", "RVT")
+PLACES = ("tree", "gated")
 
 
 class ReportError(Exception):
@@ -21,7 +26,7 @@ class ReportError(Exception):
 
 # Read one session's figures, refusing any line it does not know
 def read_session(path):
-    figures = {"cells": {}}
+    figures = {"cells": {}, "clock": {}}
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines, 1):
@@ -32,6 +37,11 @@ def read_session(path):
                 figures[key] = (fields[1], int(fields[2]), int(fields[3]))
             elif key == "cells" and len(fields) == 3 and fields[1] in CELL_KINDS:
                 figures["cells"][fields[1]] = int(fields[2])
+            elif (key == "clock" and len(fields) == 6 and fields[1] in CLOCK_KINDS and fields[2] in FLAVOURS
+                  and fields[4] in PLACES):
+                figures["clock"][(fields[1], fields[2], int(fields[3]), fields[4])] = int(fields[5])
+            elif key == "sinks" and len(fields) == 3:
+                figures[key] = (int(fields[1]), int(fields[2]))
             elif key == "endpoints" and len(fields) == 2:
                 figures[key] = int(fields[1])
             elif key in CHECKS and len(fields) == 5:
@@ -42,7 +52,9 @@ def read_session(path):
                 raise ValueError
         except ValueError:
             raise ReportError(f"unparsed line {number} of {path}: {line[:100]}")
-    missing = [key for key in ("database", "parasitics", "endpoints", "end") + CHECKS if key not in figures]
+    missing = [key for key in ("database", "parasitics", "sinks", "endpoints", "end") + CHECKS if key not in figures]
+    if not figures["clock"]:
+        missing.append("clock cells")
     missing += [f"cells {kind}" for kind in CELL_KINDS if kind not in figures["cells"]]
     if missing:
         raise ReportError(f"{path} lacks {', '.join(missing)}")
@@ -110,11 +122,14 @@ def main():
     # Hold every session of a level to one database, as it stands now
     inputs = []
     mix = []
+    clock_totals = []
+    clock_levels = []
+    reached = []
     kept_out = []
     endpoints = {}
     for level in LEVELS:
         own = [figures for (name, _, _), figures in sessions.items() if name == level]
-        for key in ("database", "parasitics", "cells"):
+        for key in ("database", "parasitics", "cells", "clock", "sinks"):
             if any(figures[key] != own[0][key] for figures in own):
                 raise ReportError(f"the sessions of {level} read different {key}")
         for key in ("database", "parasitics"):
@@ -133,6 +148,23 @@ def main():
         mix.append((level, f"{total:,}", share(counts["SLVT"], total), share(counts["LVT"], total),
                     share(counts["RVT"], total)))
         kept_out.append((level, *(f"{counts[kind]:,}" for kind in ("taps", "fill", "decap", "macros"))))
+
+        # Sum the clock cells by kind, and list them by level of the tree
+        clock = own[0]["clock"]
+        kinds = sorted({(kind, place) for kind, _, _, place in clock},
+                       key=lambda entry: (PLACES.index(entry[1]), CLOCK_KINDS.index(entry[0])))
+        for kind, place in kinds:
+            counts = [sum(count for (k, f, _, p), count in clock.items() if (k, f, p) == (kind, flavour, place))
+                      for flavour in FLAVOURS]
+            clock_totals.append((level, KIND_NAMES[kind], PLACE_NAMES[place], *(f"{count:,}" for count in counts),
+                                 f"{sum(counts):,}"))
+        for depth, kind, place in sorted({(d, k, p) for k, _, d, p in clock},
+                                         key=lambda entry: (entry[0], PLACES.index(entry[2]),
+                                                            CLOCK_KINDS.index(entry[1]))):
+            counts = [clock.get((kind, flavour, depth, place), 0) for flavour in FLAVOURS]
+            clock_levels.append((level, depth, KIND_NAMES[kind], PLACE_NAMES[place],
+                                 *(f"{count:,}" for count in counts)))
+        reached.append(own[0]["sinks"])
 
         # Compare the timed endpoints, since a session that times fewer has lost some
         timed = {(corner, mode): sessions[(level, corner, mode)]["endpoints"] for corner in CORNERS for mode in MODES}
@@ -179,6 +211,22 @@ def main():
         "These are left out of the count:",
         "",
         table(("Level", "Taps", "Fill", "Decap", "Macros"), kept_out),
+        "",
+        "Clock cells",
+        "-----------",
+        "",
+        paragraph("The clock cells are counted along the clock from the ``clk`` pin of each level to its flops "
+                  "and macros: buffers, inverters and clock gates, each by flavour. The cell that the pin drives "
+                  "is at level 1, and each clock cell on the way down adds a level. A cell behind a clock gate "
+                  "counts as gated. The top's count stops at the tile clock pins, so each tile's own tree is "
+                  f"counted once, in the tile's rows. The tile's clock reaches {reached[0][0]:,} flops, and the "
+                  f"top's {reached[1][0]:,} flops and {reached[1][1]:,} macros."),
+        "",
+        table(("Level", "Kind", "Gated", *FLAVOURS, "Total"), clock_totals),
+        "",
+        "By level of the tree:",
+        "",
+        table(("Level", "Tree level", "Kind", "Gated", *FLAVOURS), clock_levels),
         "",
         "Timing",
         "------",

@@ -110,6 +110,63 @@ dict for {kind count} $counts {
 }
 puts "cells: $counts"
 
+# Count the clock cells by kind, flavour and level of the tree, walking
+# from the clock pin to the flops and macros. Level 1 drives from the pin,
+# and a cell behind a clock gate counts as gated.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+  stop "no net on the clock pin clk"
+}
+set clock_kinds {BUF buffer HB buffer INV inverter ICG gate}
+set clock_cells {}
+set reached {flops 0 macros 0}
+set unknown {}
+set nets [list [list [$clock_port getNet] 0 tree]]
+while {[llength $nets] > 0} {
+  lassign [lindex $nets 0] net depth place
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+      dict incr reached macros
+    } elseif {[regexp {^(SDF|DFF)} $name] && $pin eq "CLK"} {
+      dict incr reached flops
+    } elseif {[regexp {^(BUF|HB|INV|ICG)\w*_ASAP7_75t_(SL|L|R)$} $name -> prefix flavour] &&
+              ($prefix ne "ICG" || $pin eq "CLK")} {
+      set kind [dict get $clock_kinds $prefix]
+      dict incr clock_cells [list $kind [dict get $flavours $flavour] [expr {$depth + 1}] $place]
+      set driven [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
+      if {[$driven getNet] ne "NULL"} {
+        lappend nets [list [$driven getNet] [expr {$depth + 1}] [expr {$kind eq "gate" ? "gated" : $place}]]
+      }
+    } else {
+      lappend unknown $name/$pin
+    }
+  }
+}
+if {[llength $unknown] > 0} {
+  stop "clock reaches cells that are no buffer, inverter, clock gate, flop or macro: [join [lsort -unique $unknown] {, }]"
+}
+
+# Every flop must hang on the tree, or the walk has missed a branch
+set flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { incr flops }
+}
+if {[dict get $reached flops] != $flops} {
+  stop "the clock reaches [dict get $reached flops] of $flops flops"
+}
+foreach key [lsort [dict keys $clock_cells]] {
+  puts $channel [join [list clock {*}$key [dict get $clock_cells $key]] \t]
+}
+puts $channel [join [list sinks $flops [dict get $reached macros]] \t]
+puts "clock cells: [tcl::mathop::+ 0 {*}[dict values $clock_cells]] over $flops flops and [dict get $reached macros] macros"
+
 # Count the timed endpoints, for the comparison of the modes
 set endpoints [llength [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1]]
 puts $channel [join [list endpoints $endpoints] \t]
