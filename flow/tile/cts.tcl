@@ -16,6 +16,22 @@ clock_tree_synthesis \
   {*}$::env(CLOCK_TREE_OPTIONS)
 report_cts -out_file $report_dir/cts.rpt
 
+# Make every clock gate LVT, the flavour of the tree's buffers, so that
+# the whole tree moves alike between SS and FF. The tree builder moves
+# most gates to SLVT, and the other flavours stay barred, so that no
+# repair moves a gate back. The swap follows the build: with LVT gates
+# before it, the builder put a buffer behind 850 of the 907 gates, which
+# took the tile to 57.9% utilization.
+set_dont_use {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "Clock gates made LVT: $swapped"
+
 # Read the constraints again, so that port delays follow the tree
 set clock_tree_built 1
 load_constraints

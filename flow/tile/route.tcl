@@ -5,6 +5,9 @@ set clock_tree_built 1
 source flow/tile/session.tcl
 open_stage cts
 
+# Keep the clock gates LVT, as the clock tree stage left them
+set_dont_use {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
+
 # Route globally on M2 to M5, stopping on any overflow
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
