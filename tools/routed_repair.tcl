@@ -3,7 +3,7 @@
 # detailed routing cost, and route the changes again, with the layout
 # tool's own command. Setup repair keeps each cell's threshold flavour,
 # and slew keeps a tenth of its limit in hand.
-repair_routed_timing -rounds 1 -setup_margin 15 -hold_margin 5 \
+repair_routed_timing -rounds 1 -setup_margin 20 -hold_margin 5 \
   -repair_args {-skip_vt_swap} \
   -extract_args [list -ext_model_file $extraction_rules] \
   -design_args {-slew_margin 10} \
