@@ -340,8 +340,9 @@ proc repair_hold_apart_from_inputs {margin} {
 # Offsets of rows 0 and 2 against rows 1 and 3 at the tree stage, in ps,
 # for the trim buffers of flow/top/cts.tcl. Rows 1 and 3 reach their
 # drivers through a row pitch of M7 more, which sign-off's extraction
-# read 6 to 15 ps slower than the tree stage's estimate (release run).
-set row_trim_offsets {0 12.0 2 12.0}
+# reads 15 ps slower on the mean than the tree stage's estimate (run
+# extraction-1, midway between early and late at SS).
+set row_trim_offsets {0 15.0 2 15.0}
 
 # Time the stream inputs' setup against the neighbours' clock, as the own
 # port timing check does (design review R14 and R16), in the stages that
