@@ -80,3 +80,5 @@ top-route-30,2026-12-21,uncommitted,sma_top,final,10.6,0.0,8.2,0,,,,trial: top-r
 top-route-31,2026-12-21,e924172,sma_top,final,-55.8,-4301.7,5.2,0,,,,trial on branch port-inputs: result FIFO output value picked without r_ready (RTL B3) and 20 ps kept by the trim; r_ready +20.3 ps; a_valid -37.0 ps (to steps_ahead); requantize lanes -55.8 ps after synthesis moved; not kept; see top-route-33.rst
 top-route-32,2026-12-21,cd65ebc,sma_top,final,0.6,0.0,13.4,0,,,,branch port-timing: activation port counts beats from beat_valid (RTL A2) with RTL B3; flow N and the trim; port timing (layout's parasitics) 12 of 12 pass (input setup +12.8 ps at SS); sign-off run of timing and logic checks: slack FAIL setup -9.1 ps at SS (u_tile[12]/res_data[67] to u_drain.sums[67]; 5 endpoints); port skew 24.6 ps; equiv; rtl; electrical; clocks PASS; see top-route-33.rst
 top-route-33,2026-12-21,2234727,sma_top,final,14.6,0.0,13.4,0,,,,branch port-timing: top-route-32 with the routed repair aimed at 15 ps of setup (six cells added); whole top sign-off run on it: 27 checks pass; levels and record fail from how the run was made (tile run on other RTL; no row for its configuration name); setup +0.2 ps at SS; hold +12.9 ps at FF; port skew 24.5 ps; IR VDD 0.90% and VSS 1.36%; power 129.06 mW; own port timing on its parasitics 12 of 12 pass (input setup +7.3 ps); see top-route-33.rst
+tile-clock-vt-1,2026-12-21,uncommitted,sma_tile,final,24.0,0.0,5.8,0,,22365,4141,trial from the release run's placed tile: clock gates made LVT before the tree is built and their other flavours barred; the builder put a buffer behind 850 of the 907 gates (1089 clock buffers against 610); utilization 57.90% over 57%; sign-off slack run: setup +24.0 ps at SS and hold +5.8 ps at FF; not kept; see tile-clock-vt-1.rst
+tile-clock-vt-2,2026-12-21,f217b15,sma_tile,final,22.6,0.0,9.0,0,,22105,4039,from the release run's placed tile: clock gates made LVT after the tree is built and their other flavours barred through the repairs; every clock cell LVT; sign-off slack run: setup +22.6 ps at SS (release 1.0 +26.2) and hold +9.0 ps at FF (+5.2); skew 17.6 ps at SS; SLVT 4.34% and RVT 74.26%; utilization 56.48%; leakage at TT 20.9 uW against 40.2; kept; see tile-clock-vt-1.rst
