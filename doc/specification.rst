@@ -423,14 +423,15 @@ less their own late spread. That spread is about 60 ps with the late derate,
 mostly from the trees behind the clock gates, which the tree builder does not
 balance against the ungated flops. The stream input registers are aimed 20 ps
 before the rest of the top (see Port register arrival). Every buffer and
-clock gate of the top's tree is LVT, so that the branches keep step between
-SS and FF. The delay chains are aimed once, on the layout's estimate after
-the tree, with offsets that the extracted layout and sign-off's extraction
-were seen to add (runs top-route-16 and top-route-17). The global routes'
-estimate read the H-tree 50 to 70 ps late, so the chains are not aimed again
-there. Sign-off's extraction puts the coupling of a long wire at its far end,
-where the layout's own extraction spreads it along the wire, and read the
-tile clock pins 15 to 28 ps later in the run of commit 8cf6972 (top-signoff-3).
+clock gate of the top's tree is LVT, and so is every clock cell of the tile,
+so that the branches keep step between SS and FF (section Vt mix). The delay
+chains are aimed once, on the layout's estimate after the tree, with offsets
+that the extracted layout and sign-off's extraction were seen to add (runs
+top-route-16 and top-route-17). The global routes' estimate read the H-tree
+50 to 70 ps late, so the chains are not aimed again there. Sign-off's
+extraction puts the coupling of a long wire at its far end, where the
+layout's own extraction spreads it along the wire, and read the tile clock
+pins 15 to 28 ps later in the run of commit 8cf6972 (top-signoff-3).
 
 Port timing
 -----------
@@ -666,7 +667,9 @@ Synthesis of both levels reads all three flavours at SS and bars none of them.
 It prices the leakier flavours higher, so it takes RVT unless a path needs a
 faster cell. The scan swap gives each scan flop the flavour of the flop it
 replaces. Every stage bars the fractional sizes, the flops without a scan
-twin, latches and every clock gate but ICGx1, and no stage bars a flavour.
+twin, latches and every clock gate but ICGx1. The only flavours barred are
+those of the clock gate other than LVT, in the tile's stages from the clock
+tree on.
 
 The layout stages may use any flavour for the cells they add or resize, with
 these exceptions:
@@ -684,18 +687,40 @@ these exceptions:
   commit 8cf6972 (tile-signoff-2 and top-signoff-3) every cell that hold repair added came out RVT (1,583 in the tile and
   4,552 in the top).
 
-The clock tree stage still moves clock gates to faster flavours. All 979
-clock gates of the top went from RVT to SLVT, and the 907 of the tile to 853
-SLVT and 54 LVT. The trees behind the top's clock gates came out as 962 SLVT
-buffers. In the final databases the clock gates are 853 of the tile's 1,623
-SLVT cells, and the clock gates and their trees are 1,941 of the top's 13,434.
+Synthesis instantiates every clock gate as RVT. The tree builder moves the
+gates to faster flavours when it builds the tree, and it builds the trees
+behind the top's gates from SLVT buffers, although its list names LVT
+buffers alone. The clock tree stage of each level therefore makes every
+clock gate LVT once the tree is built, and the top's stage also every
+buffer behind a gate. The tile's later stages bar the gate's other
+flavours, so that no repair moves a gate back. None of the top's repairs
+moved a clock cell off LVT in release 1.0. Every clock cell of both levels
+is LVT in the final databases.
 
-The mix after each stage of the closing run (runs tile-signoff-3 and
-top-signoff-6) is given below. The first four rows come from the flow's
-stage reports, and the last from the own Vt mix check. The tile is that of
-the run of commit 8cf6972 (tile-signoff-2); the clock gate counts above
-are that run's. The release run of release 1.0 (tile-signoff-4 and
-top-signoff-7) rebuilt both layouts DEF for DEF.
+=========  ===============================  =======  =======  =======
+Level      Clock cells                      SLVT     LVT      RVT
+=========  ===============================  =======  =======  =======
+tile       buffers ahead of the gates       0        155      0
+tile       clock gates                      0        907      0
+tile       buffers behind the gates         0        455      0
+top        buffers ahead of the gates       0        184      0
+top        clock gates                      0        979      0
+top        buffers behind the gates         0        955      0
+=========  ===============================  =======  =======  =======
+
+The tile's clock passes through at most seven clock cells, the top's through
+at most nineteen, most of them the delay chains of its branches, and ``make
+vt-timing-report`` gives each count by level of the tree. The tile is that
+of run tile-clock-vt-2, and the top that of the release run of release 1.0
+(top-signoff-7). The tile's clock gates were SLVT until that run, 853 of its
+907 gates, and a tree of the same size with LVT gates took SLVT from 7.34% to
+4.34% of the tile's cells.
+
+The mix after each stage is given below, for the tile of run
+tile-clock-vt-2 and the top of the closing run (top-signoff-6), which the
+release run of release 1.0 (top-signoff-7) rebuilt DEF for DEF. The first
+four rows come from the flow's stage reports, and the last from ``make
+vt-timing-report``.
 
 ========================== ======== ======== ======== ======== ======== ========
 Stage                      Tile     Tile     Tile     Top      Top      Top
@@ -703,9 +728,9 @@ Stage                      Tile     Tile     Tile     Top      Top      Top
 ========================== ======== ======== ======== ======== ======== ========
 synthesis, scan flops in   18,310   6.2%     82.4%    21,391   15.3%    74.3%
 placement                  20,129   8.2%     75.0%    58,705   15.4%    66.4%
-clock tree and repair      21,600   8.2%     75.2%    64,326   14.0%    66.1%
-global routing and repair  22,108   7.3%     76.8%    67,431   13.5%    67.5%
-final routed database      22,108   7.34%    76.80%   67,431   13.49%   67.55%
+clock tree and repair      21,669   4.9%     73.1%    64,326   14.0%    66.1%
+global routing and repair  22,105   4.3%     74.3%    67,431   13.5%    67.5%
+final routed database      22,105   4.34%    74.26%   67,431   13.49%   67.55%
 ========================== ======== ======== ======== ======== ======== ========
 
 You get the worst slack and its path for each level, mode and corner, with
@@ -720,6 +745,12 @@ sign-off's parasitics gave +8.9 ps from the same register into the same
 lane. The layout's extraction thus reads those paths about 14 ps slower
 than sign-off's; no setup or hold
 violation comes with the Vt mix in sign-off's timing.
+
+The tile of run tile-clock-vt-2, with its LVT clock gates, reads +18.5 ps of
+setup at SS and +9.1 ps of hold at FF in that report. Sign-off's slack check
+gave it +22.6 ps and +9.0 ps, against +26.2 ps and +5.2 ps for the tile of
+release 1.0, so the LVT gates cost 3.6 ps of setup at SS and gain 3.8 ps of
+hold at FF.
 
 
 Sign-off and verification
