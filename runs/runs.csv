@@ -83,3 +83,5 @@ top-route-33,2026-12-21,2234727,sma_top,final,14.6,0.0,13.4,0,,,,branch port-tim
 port-equivalence-1,2026-12-21,e15f64d,sma_top,equivalence,,,,,,,,activation port and result FIFO against release 1.0: miter proved by k-induction of depth 2 with relating invariants (94 to 134 s and 3 s); lockstep run 57 of 57 pass with 134722 cycles equal; synthesized ports sequentially equal to the release RTL (248 s and 119 s); each check fails on both planted differences; see port-equivalence-1.rst
 extraction-1,2026-12-21,6681861,sma_top,final (timed again),-0.3,-0.3,13.0,,,72019,,top-route-33's layout timed again with the flow's extraction rules scaled by metal (capacitance to sign-off's per um; M6 and M7 resistance x1.25 for sign-off's far-end coupling); was +14.6 setup and +13.4 hold; sign-off on the same layout +0.2 and +12.9; tile clock pins -3.4 to +2.2 ps from sign-off's (were -16.2 to -8.2); FF setup +209.1 against sign-off +223.3 (port budgets read apart by the timer); see extraction-1.rst
 extraction-1,2026-12-21,6681861,sma_tile,final (timed again),23.5,0.0,4.6,,,,,release 1.0's tile timed again one corner a session with the same extraction rules; was +19.5 setup and +5.1 hold; sign-off +26.2 and +5.2; see extraction-1.rst
+tile-clock-vt-1,2026-12-21,uncommitted,sma_tile,final,24.0,0.0,5.8,0,,22365,4141,trial from the release run's placed tile: clock gates made LVT before the tree is built and their other flavours barred; the builder put a buffer behind 850 of the 907 gates (1089 clock buffers against 610); utilization 57.90% over 57%; sign-off slack run: setup +24.0 ps at SS and hold +5.8 ps at FF; not kept; see tile-clock-vt-1.rst
+tile-clock-vt-2,2026-12-21,f217b15,sma_tile,final,22.6,0.0,9.0,0,,22105,4039,from the release run's placed tile: clock gates made LVT after the tree is built and their other flavours barred through the repairs; every clock cell LVT; sign-off slack run: setup +22.6 ps at SS (release 1.0 +26.2) and hold +9.0 ps at FF (+5.2); skew 17.6 ps at SS; SLVT 4.34% and RVT 74.26%; utilization 56.48%; leakage at TT 20.9 uW against 40.2; kept; see tile-clock-vt-1.rst
