@@ -131,7 +131,7 @@ are described in the specification, section Sign-off and verification.
        external clock at the neighbours' latency, 590 ps at SS and both ends of
        the stated range at FF (R16). The earlier window of 560 to 590 ps for
        the port registers was a derived figure and is no longer a target.
-     - own check ``make port-timing`` on the closing run; ``make clock-tree``
+     - own check ``make port-timing`` on the release run; ``make clock-tree``
        reports where the port registers sit
    * - R14
      - Input port registers placed after the block's mean need FF hold
@@ -148,13 +148,16 @@ are described in the specification, section Sign-off and verification.
        the stream inputs' hold is repaired apart from the rest, with plain
        buffers at no margin, which cost less SS setup than hold cells (run
        top-route-24: the activation data inputs -12.7 ps against the
-       neighbours, from -30.6 ps; -10.1 ps in the closing run
-       top-signoff-6). Output registers stay with the rest of the top, and their
-       hold is padded where the neighbours need it. The inputs' miss is not
-       closed: ``r_ready`` and ``a_valid`` pass through logic before their
-       registers (the README's open items).
+       neighbours, from -30.6 ps). Output registers stay with the rest of the
+       top, and their hold is padded where the neighbours need it. The
+       activation port and the result FIFO were changed so that ``a_valid``
+       and ``r_ready`` reach only their registers, and the routing stage
+       takes out the inputs' hold padding beyond 20 ps on the extracted
+       routes. In release 1.1 (release run top-signoff-8) input setup
+       against the neighbours is +7.3 ps at SS (``r_ready``), from -22.8 ps
+       in release 1.0, and input hold +73.0 ps at FF against 320 ps.
      - own check ``make port-timing``, inputs and outputs at SS and FF, on the
-       closing run
+       release run
    * - R15
      - The top's own flops aimed at the tiles' mean. The tiles' latest flop
        sits about 35 ps above their mean, so the 590 ps cap holds that mean

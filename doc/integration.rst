@@ -10,13 +10,11 @@ and the tester on the south edge. The ports and their behaviour are given in
 the Interface document, and the floorplan and its derivation in the
 specification, section Floorplan.
 
-Unless a table says otherwise, the figures below come from the closing run,
-a ``make signoff`` on a clean checkout of commit 0c3cc11 (runs top-signoff-6
-and tile-signoff-3, with the project's own checks on the same layouts). The
-release run of release 1.0, a ``make signoff`` on a clean checkout of commit
-9e0e414 (runs top-signoff-7 and tile-signoff-4), rebuilt the same layouts
-DEF for DEF and gave the same sign-off figures. The block is not signed off
-yet, and the figures that miss their targets are marked.
+Unless a table says otherwise, the figures below come from the release run
+of release 1.1, a ``make signoff`` on a clean checkout of commit b9eecce
+(runs top-signoff-8, tile-signoff-5 and top-ir-8, with the project's own
+checks on the same layouts). Both levels are signed off, and every figure
+meets its target.
 
 
 Outline and keep-outs
@@ -31,8 +29,8 @@ Quantity              Value                           Run
 ===================== =============================== ===============
 outline               466.992 by 390.960 um           own check
 width to height       1.194 (at most 1.2)             own check
-die area              182,575 um² (at most 186,000)   top-signoff-6
-tile                  105.624 by 71.280 um            tile-signoff-3
+die area              182,575 um² (at most 186,000)   top-signoff-8
+tile                  105.624 by 71.280 um            tile-signoff-5
 channels              8.424 um between tile columns,  own check
                       5.400 um between tile rows
 ===================== =============================== ===============
@@ -92,26 +90,26 @@ stream input, which see the clock a little before the rest of the top.
 Every flop must see the clock at most 590 ps after the ``clk`` pin at SS, late
 derate included. The table gives the clock arrival at the flops, measured flat
 across the hierarchy with sign-off's parasitics by the project's clock tree
-check (closing run top-signoff-6 and its own checks; the layout equals that
-of run top-route-24). Each arrival is the late one, with the 5% OCV derate.
+check (release run top-signoff-8 and its own checks). Each arrival is the
+late one, with the 5% OCV derate.
 
 ========================= ================ ========================= =========================
 Figure                    Target           SS                        FF
 ========================= ================ ========================= =========================
-latest flop               590 ps at SS     574.2 ps (a tile flop)    360.9 ps
-earliest flop                              502.0 ps                  300.4 ps
-mean of all flops                          558.2 ps                  343.5 ps
-input registers (926)                      502.0 to 550.5 ps,        300.4 to 317.5 ps,
-                                           mean 523.2 ps             mean 311.8 ps
-output registers (35)                      525.5 to 550.5 ps,        303.8 to 317.5 ps,
-                                           mean 544.5 ps             mean 314.8 ps
-skew across all flops     100 ps           72.2 ps                   60.5 ps
+latest flop               590 ps at SS     569.1 ps (a tile flop)    357.6 ps
+earliest flop                              509.1 ps                  295.6 ps
+mean of all flops                          546.0 ps                  335.1 ps
+input registers (853)                      509.1 to 529.2 ps,        301.0 to 312.7 ps,
+                                           mean 515.3 ps             mean 306.7 ps
+output registers (35)                      517.5 to 546.3 ps,        301.3 to 313.5 ps,
+                                           mean 538.2 ps             mean 309.4 ps
+skew across all flops     100 ps           60.0 ps                   62.0 ps
 ========================= ================ ========================= =========================
 
-The sixteen tiles' mean arrivals lie between 550.1 and 566.6 ps at SS, and
-the top's own flops spread 69.2 ps (mean 542.6 ps), from the input registers
+The sixteen tiles' mean arrivals lie between 540.5 and 561.5 ps at SS, and
+the top's own flops spread 54.3 ps (mean 536.2 ps), from the input registers
 to the column registers of the activation port. Sign-off's own clock check
-puts the port registers within 37.3 ps of their mean at SS (at most
+puts the port registers within 24.5 ps of their mean at SS (at most
 44.45 ps).
 
 
@@ -140,40 +138,32 @@ deliver ``w_data`` within 355 ps of its clock edge, and it has 355 ps for its
 own path from the ``w_ready`` pin to its flop. The constraints drive every
 input from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF.
 
-All stream outputs come straight from registers, and there is no
-combinational path through the block. The stream inputs go straight into
-registers except ``r_ready``, which also sets the result FIFO's count of
-stored results in the same cycle, and ``a_valid``, which reaches the enables
-of the activation port's clock gates (see the port timing table below).
-The block needs no hold from you beyond a minimum delay of 0 at its inputs.
+All stream outputs come straight from registers, every stream input goes
+straight into one, and there is no combinational path through the block.
+``a_valid`` passes only the acceptance gate before its registers, and
+``r_ready`` only the enables of the result FIFO's output register and
+pointers. The block needs no hold from you beyond a minimum delay of 0 at its inputs.
 
 Sign-off counts the shares from the mean clock arrival at the registers of
 the block. The project's port timing check times them once more against an
 ideal clock at the latency of your flops, 590 ps at SS and both ends of the
 range under Neighbours' clock at FF. The table gives the worst slack of each
-direction (closing run top-signoff-6, with its parasitics). There the port
-registers saw the clock at a mean of 487.7 ps at SS and 291.7 ps at FF,
-midway between early and late arrival.
+direction (release run top-signoff-8 of release 1.1, with its parasitics).
+There the port registers saw the clock at a mean of 481.4 ps at SS and
+287.3 ps at FF, midway between early and late arrival.
 
 ================ ================================== =========== ===========
 Check            SS, 590 ps                         FF, 320 ps  FF, 370 ps
 ================ ================================== =========== ===========
-input setup      -22.8 ps (``r_ready``), missed     +195.1 ps   +145.1 ps
-input hold       +152.1 ps                          +66.5 ps    +116.5 ps
-output setup     +170.8 ps                          +274.1 ps   +324.1 ps
-output hold      +107.9 ps                          +72.9 ps    +22.9 ps
+input setup      +7.3 ps (``r_ready``)              +230.7 ps   +180.7 ps
+input hold       +169.8 ps                          +73.0 ps    +123.0 ps
+output setup     +135.7 ps                          +258.3 ps   +308.3 ps
+output hold      +137.7 ps                          +85.9 ps    +35.9 ps
 ================ ================================== =========== ===========
 
-Inputs miss setup at SS against your 590 ps. ``r_ready`` reaches the result
-FIFO's count of stored results through an adder in the same cycle, and
-``a_valid`` reaches the enables of the activation port's clock gates; the
-activation data inputs go through hold padding that the block's own port
-budgets ask for at FF. With the same parasitics, ``a_valid`` misses by
-21.5 ps and ``a_data`` by 10.1 ps, and the weight inputs pass by 12.6 ps.
-Until this is closed, your shared buffer must drive ``r_ready`` 23 ps
-earlier than its 400 ps share and ``a_valid`` and ``a_data`` 22 ps earlier
-than their 445 ps share, or clock its flops no later than 567 ps at SS. The pending list of the sign-off configuration keeps this
-item with its cause.
+Every item passes. The least input setup at SS is on ``r_ready``, which
+reaches the result FIFO's write pointer through the bypass select, and the
+least output hold at FF on ``r_data``.
 
 
 Reset
@@ -192,7 +182,7 @@ metadata SRAMs keep their contents, which are undefined after power-up. There
 is nothing to sequence at power-up beyond the reset, but the first block must
 follow a chunk of metadata and a layer switch. The project's four-state reset
 check found no unknown value on the ready, valid and result ports after the
-reset edge on the closing run (8 of 8 items pass).
+reset edge on the release run (8 of 8 items pass).
 
 
 Scan
@@ -215,7 +205,7 @@ The chains hold 92,569 flops, 5,977 in the top and 5,412 in each tile, so a
 full load takes 748 shift cycles. The ASAP7 scan flops have only an inverting
 output, so each flop inverts the bit it shifts, and a chain with an odd number
 of flops returns its pattern inverted. Your test patterns must allow for this.
-The scan shift simulation of the closing run shifted data through all 136
+The scan shift simulation of the release run shifted data through all 136
 chains of the routed netlists with the lengths and inversions above.
 
 =========== ============= =========== ============================================
@@ -257,22 +247,22 @@ Each metadata SRAM is counted at 6 mW, an estimate.
 ========== ====== ===== ============================ ===============
 Level      Rail   Limit Worst drop                   Run
 ========== ====== ===== ============================ ===============
-top        VDD    2%    0.90% (last VSS strap 40 um  top-signoff-6
+top        VDD    2%    0.90% (last VSS strap 40 um  top-signoff-8
                         below the north edge)
-top        VSS    2%    1.54% (same)                 top-signoff-6
-top        VDD    2%    1.24% (last VDD strap 40 um  top-ir-6
+top        VSS    2%    1.36% (same)                 top-signoff-8
+top        VDD    2%    1.21% (last VDD strap 40 um  top-ir-8
                         below the north edge)
-top        VSS    2%    0.98% (same)                 top-ir-6
-tile       VDD    1%    0.36% (2.5 mV)               tile-signoff-3
-tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-3
+top        VSS    2%    0.90% (same)                 top-ir-8
+tile       VDD    1%    0.36% (2.5 mV)               tile-signoff-5
+tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-5
 ========== ====== ===== ============================ ===============
 
 The drops are percentages of the nominal 0.7 V, with the block's power at
-127 mW at TT on the testbench's workload run, each tile counted from its own
+129 mW at TT on the testbench's workload run, each tile counted from its own
 run. The top's worst drops lie at the north edge between the two SRAMs, at
-x = 223.2 um (VSS, at a hold buffer) and 243.3 um (VDD, at a leaf buffer of
-the top's clock), and in tile 5 for VDD with the VSS strap at its worst
-(closing run). The figure rests on the estimated SRAM power. Below y = 80 um the
+x = 243.3 um (at a leaf buffer of the top's clock, VSS and VDD each with its
+own strap at its worst offset), and in tile 5 for VDD with the VSS strap at
+its worst (release run). The figure rests on the estimated SRAM power. Below y = 80 um the
 run of commit 8cf6972 (top-signoff-3) read 0.60% on VSS with a strap 40 um above the south edge; no
 run put a VDD strap 40 um above the south edge.
 

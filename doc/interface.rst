@@ -12,8 +12,8 @@ Every stream input goes straight into a register and every stream output comes
 straight from one. ``w_ready``, ``a_ready`` and ``r_valid`` are registers, so
 they never depend on an input in the same cycle. ``a_valid`` passes only the
 acceptance gate on its way to the beat's valid flag and the ready registers,
-and ``r_ready`` only enables the loads of the output register and the result
-FIFO's read pointer. No path goes through the block from an input to an
+and ``r_ready`` reaches only the enables of the output register and of the
+result FIFO's two pointers. No path goes through the block from an input to an
 output. Once ``r_valid`` is high, ``r_valid`` and ``r_data`` hold until the
 beat is taken.
 

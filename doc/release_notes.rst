@@ -2,6 +2,87 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is the commit tagged ``v1.1``, whose design files are those
+of commit b9eecce. Both levels are signed off:
+the sign-off command ends SIGNOFF PASS at the tile and at the top, and
+every one of the project's own checks passes.
+
+What changed
+------------
+
+- The activation port counts each beat from the beat's valid flag in the
+  cycle after it is taken, and the result FIFO picks its output register's
+  next value without ``r_ready``, so that every stream input goes straight
+  into a register (commit b8391ad, an RTL change after freeze, with the port
+  timing report of release 1.0's release run as its reason). A formal
+  miter, a lockstep run of both tops and a sequential equivalence check
+  show that both ports behave as in release 1.0 in every cycle
+  (specification, section Ports against release 1.0).
+- The top's tree and routing stages time the stream inputs against the
+  neighbours' clock, the routing stage takes out the activation inputs'
+  hold padding beyond 20 ps on the extracted routes, and the routed repair
+  aims at 15 ps of setup.
+- The tile's width goal names ``die_width_um``, the figure that the
+  sign-off command reports, with the same bound of 106.8 um.
+- The hand-off views' stamp rules work, so a second ``make views`` reruns
+  nothing (commit 0451fff).
+
+What the release holds is what release 1.0 held, listed below, with the
+checks of the changed ports in ``checks/``.
+
+The run
+-------
+
+The release was checked by one ``RECORD=1 make signoff`` on a fresh clone
+of commit b9eecce with an empty build folder, from 21:32 on 2026-12-21 to
+00:58 on 2026-12-22 (runs tile-signoff-5, top-signoff-8 and top-ir-8, and the own checks
+on their layouts; record ``runs/top-signoff-8.rst``). The commits from
+b9eecce to the release commit add documents, run records and the checks of
+the changed ports, and change no design file or layout. The tile's final
+DEF is byte for byte that of release 1.0, and the top's that of run
+top-route-33, made from the same code before the merge.
+
+========================================= ===================== ==============================
+Item                                      Limit                 Release run
+========================================= ===================== ==============================
+Sign-off verdict, tile                    SIGNOFF PASS          PASS, 26 checks
+Sign-off verdict, top                     SIGNOFF PASS          PASS, 28 checks
+Setup and hold, tile                      no negative slack     +26.2 ps at SS, +5.2 ps at FF
+Setup and hold, top                       no negative slack     +0.2 ps at SS, +12.9 ps at FF
+Port-register skew, top                   at most 44.45 ps      24.5 ps at SS
+Port timing against the neighbours        no negative slack     input setup +7.3 ps at SS
+Static IR drop, top (each rail's last     2% of the supply      VSS 1.36%, VDD 1.21%
+strap 40 um below the north edge)
+Top outline                               at most 186,000 um2   182,575 um2
+Power, top (sign-off's corner)                                  129.1 mW
+Own checks                                every one passes      every one passes
+========================================= ===================== ==============================
+
+What is open
+------------
+
+Setup margin of the top
+  Sign-off reads the top's setup at +0.2 ps at SS, on a path from
+  ``u_tile[12]`` to the credit counters. The layout's own extraction reads
+  the top's data paths slower than sign-off's and the H-tree's tile clock
+  pins earlier, so the routed repair's aim does not reach sign-off as a
+  margin. A comparison of both extractions on this layout found the causes
+  (record ``runs/extraction-1.rst``). Flow changes after the release scale
+  the flow's extraction rules by metal and aim the routed repair at 20 ps;
+  no ``make signoff`` has run on them.
+
+Clock gates of the tile
+  853 of the tile's 907 clock gates are SLVT, as the tree builder left
+  them, while its clock buffers are LVT, against the plan's rule of one
+  flavour in each clock branch. A flow change after the release makes them
+  LVT after the tree is built (record ``runs/tile-clock-vt-1.rst``); no
+  ``make signoff`` has run on it.
+
+The README lists the known weaknesses that do not fail a check.
+
 Release 1.0
 ===========
 

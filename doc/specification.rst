@@ -421,7 +421,7 @@ the 590 ps cap in sign-off's extraction, since a tile's flops spread about
 and set the mean that sign-off's port budgets count from, are aimed at 590 ps
 less their own late spread. That spread is about 60 ps with the late derate,
 mostly from the trees behind the clock gates, which the tree builder does not
-balance against the ungated flops. The stream input registers are aimed 20 ps
+balance against the ungated flops. The stream input registers are aimed 8 ps
 before the rest of the top (see Port register arrival). Every buffer and
 clock gate of the top's tree is LVT, so that the branches keep step between
 SS and FF. The delay chains are aimed once, on the layout's estimate after
@@ -488,10 +488,11 @@ and no margin, after the rest of the top's. To keep the first pass off
 them, the flow declares their hold paths false for that pass alone and
 removes the exception before the second pass, which repairs them; no
 exception reaches the constraints, and sign-off times their hold in full
-(closing run top-signoff-6: hold +8.7 ps at FF for the whole top, and the
-own port timing check's input hold +66.5 ps against neighbours at 320 ps).
-The routed repair keeps its 5 ps hold margin for every path. The output registers stay with
-the rest of the top, and their hold is padded where the neighbours need it.
+(release run top-signoff-8 of release 1.1: hold +12.9 ps at FF for the
+whole top, and the own port timing check's input hold +73.0 ps against
+neighbours at 320 ps). The routed repair keeps its 5 ps hold margin for
+every path. The output registers stay with the rest of the top, and their
+hold is padded where the neighbours need it.
 
 Every stream input goes straight into a register. ``a_data`` loads the
 activation port's beat register, and ``a_valid`` reaches only the beat's
@@ -499,9 +500,9 @@ valid flag and the two ready registers, through the acceptance gate and
 the ready select. The port counts each beat into the tile, bank, occupancy
 and step counts in the cycle after it is taken, from the beat's valid flag,
 and adds the beat in the register back wherever a count is read, so the
-port's behaviour is the same cycle for cycle. ``r_ready`` only enables the
-result FIFO's output register, its read pointer's step and the flag that
-hands a place back to the requests. The output register's next value is
+port's behaviour is the same cycle for cycle. ``r_ready`` reaches only the
+enables of the result FIFO's output register and of its two pointers' steps,
+and the flag that hands a place back to the requests. The output register's next value is
 picked from the storage or the lanes without it, and every result is
 written into the free place at the write pointer, which advances only when
 the result is stored. A miter of each module against its form in release
@@ -699,42 +700,43 @@ these exceptions:
   commit 8cf6972 (tile-signoff-2 and top-signoff-3) every cell that hold repair added came out RVT (1,583 in the tile and
   4,552 in the top).
 
-The clock tree stage still moves clock gates to faster flavours. All 979
-clock gates of the top went from RVT to SLVT, and the 907 of the tile to 853
-SLVT and 54 LVT. The trees behind the top's clock gates came out as 962 SLVT
-buffers. In the final databases the clock gates are 853 of the tile's 1,623
-SLVT cells, and the clock gates and their trees are 1,941 of the top's 13,434.
+The tree builder moves clock gates to faster flavours. It moved all 979
+clock gates of the top from RVT to SLVT and built the trees behind them from
+SLVT buffers, and the top's clock tree stage then makes every clock buffer
+and clock gate LVT. In release 1.1 every one of the top's 979 clock gates is
+LVT, as is every buffer of its tree (section Clock tree). In the tile the
+builder moved 853 of the 907 gates to SLVT and 54 to LVT, and the tile's
+stage leaves them so. The tile's 853 SLVT gates, 3.9% of its cells, are
+therefore of another flavour than its LVT buffers, against the rule that
+every clock branch has one flavour (an open item of the README).
 
-The mix after each stage of the closing run (runs tile-signoff-3 and
-top-signoff-6) is given below. The first four rows come from the flow's
-stage reports, and the last from the own Vt mix check. The tile is that of
-the run of commit 8cf6972 (tile-signoff-2); the clock gate counts above
-are that run's. The release run of release 1.0 (tile-signoff-4 and
-top-signoff-7) rebuilt both layouts DEF for DEF.
+The mix after each stage of the release run of release 1.1 (runs
+tile-signoff-5 and top-signoff-8) is given below. The first four rows come
+from the flow's stage reports, and the last from the own Vt mix check. The
+tile is DEF for DEF that of release 1.0.
 
 ========================== ======== ======== ======== ======== ======== ========
 Stage                      Tile     Tile     Tile     Top      Top      Top
                            cells    SLVT     RVT      cells    SLVT     RVT
 ========================== ======== ======== ======== ======== ======== ========
-synthesis, scan flops in   18,310   6.2%     82.4%    21,391   15.3%    74.3%
-placement                  20,129   8.2%     75.0%    58,705   15.4%    66.4%
-clock tree and repair      21,600   8.2%     75.2%    64,326   14.0%    66.1%
-global routing and repair  22,108   7.3%     76.8%    67,431   13.5%    67.5%
-final routed database      22,108   7.34%    76.80%   67,431   13.49%   67.55%
+synthesis                  18,310   6.2%     82.4%    21,405   14.7%    72.5%
+placement                  20,129   8.2%     75.0%    60,366   17.3%    68.2%
+clock tree and repair      21,600   8.2%     75.2%    66,421   15.8%    67.8%
+global routing and repair  22,108   7.3%     76.8%    72,284   15.2%    67.8%
+final routed database      22,108   7.34%    76.80%   72,019   15.24%   67.21%
 ========================== ======== ======== ======== ======== ======== ========
 
 You get the worst slack and its path for each level, mode and corner, with
-the layout's own extraction, from ``make vt-timing-report``. On the closing
-run's databases it reads the top's functional setup at SS as -4.9 ps at two
-endpoints (``u_drain.sums_group[0]`` to a requantize lane's ``part_high``
-register), and every other level, mode and corner without a violation; its
-least hold slack is +5.1 ps (tile, FF). Sign-off, with its own extraction,
+the layout's own extraction, from ``make vt-timing-report``. On the release
+run's databases of release 1.1 it reads every level, mode and corner without
+a violation: the top's functional setup +13.2 ps at SS and hold +13.4 ps at
+FF, the tile's +19.5 ps and +5.1 ps. Sign-off, with its own extraction,
 which is the one that judges, gave the tile setup +26.2 ps and hold +5.2 ps
-and the top setup +8.9 ps and hold +8.7 ps, and the flat timing check on
-sign-off's parasitics gave +8.9 ps from the same register into the same
-lane. The layout's extraction thus reads those paths about 14 ps slower
-than sign-off's; no setup or hold
-violation comes with the Vt mix in sign-off's timing.
+and the top setup +0.2 ps and hold +12.9 ps. The layout's extraction reads
+the tile clock pins about 19 ps earlier than sign-off's and the top's long
+data wires slower, so its figures are not a sign-off verdict (run
+extraction-1). No setup or hold violation comes with the Vt mix in sign-off's
+timing.
 
 
 Sign-off and verification

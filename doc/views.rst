@@ -17,32 +17,32 @@ Views
 =====
 
 Every file is named after its level (``LEVEL`` below). The runs are listed
-in ``runs/runs.csv``. Runs tile-signoff-4 and top-signoff-7 are the release
-run of release 1.0 (commit 9e0e414), which wrote every view below from its
-own layouts, and runs tile-views-2 and top-views-2 are the views check on
+in ``runs/runs.csv``. Runs tile-signoff-5 and top-signoff-8 are the release
+run of release 1.1 (commit b9eecce), which wrote every view below from its
+own layouts, and runs tile-views-3 and top-views-3 are the views check on
 them.
 
 ============ ============================ ============================== ================= ===================================
 View         File                         Written by                     Run               Check
 ============ ============================ ============================== ================= ===================================
-GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-4,   sign-off's DRC and LVS, passed in
-                                          final DEF, the tiles merged    top-signoff-7     both runs
+GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-5,   sign-off's DRC and LVS, passed in
+                                          final DEF, the tiles merged    top-signoff-8     both runs
                                           into the top
-LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-4,   tile: every stage of the top and
-                                                                         top-signoff-7     the top's sign-off read it; top:
+LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-5,   tile: every stage of the top and
+                                                                         top-signoff-8     the top's sign-off read it; top:
                                                                                            none
-netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-4,   the scan shift check (both levels,
-                                          the netlist stage, which       top-signoff-7     on the release run) and the views
+netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-5,   the scan shift check (both levels,
+                                          the netlist stage, which       top-signoff-8     on the release run) and the views
                                           leaves out taps and fill                         check, which links and times both
-Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-4,   tile: the top's flow and sign-off
-             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-7     time the tiles with it; top: none
+Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-5,   tile: the top's flow and sign-off
+             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-8     time the tiles with it; top: none
              ``LEVEL_FF.lib``             functional constraints
                                           without a driving cell
-SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-4,   the views check reads it; sign-off
-             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-7     extracts its own
+SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-5,   the views check reads it; sign-off
+             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-8     extracts its own
              ``LEVEL_rctyp.spef`` (TT)
-SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-signoff-4,   the views check (tile-views-2,
-             ``LEVEL.shift.sdc``          constraint generator           top-signoff-7     top-views-2)
+SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-signoff-5,   the views check (tile-views-3,
+             ``LEVEL.shift.sdc``          constraint generator           top-signoff-8     top-views-3)
 ============ ============================ ============================== ================= ===================================
 
 The netlists are scan-inserted, with every chain stitched. The top's GDS
@@ -87,8 +87,7 @@ in each session, and the file names the reference register of each corner.
 In shift mode the timer passes no clock through a clock gate whose scan
 enable is held at 1. The registers behind gates then have no arrival, so
 the shift figures count the ungated registers alone, as sign-off does. The
-top has 275 of them, and the one nearest their mean stands within 1 ps of
-it at SS.
+top has 274 of them in release 1.1.
 
 ========= ======= ====== ========== ========= ========== =========
 Level     Mode    Corner Registers  Mean (ps) Early (ps) Late (ps)
@@ -99,17 +98,18 @@ sma_tile  func    FF     5,412      125.713   115.261    136.165
 sma_tile  shift   SS     151        210.947   193.772    228.339
 sma_tile  shift   TT     151        155.228   142.940    167.511
 sma_tile  shift   FF     151        124.039   114.369    133.713
-sma_top   func    SS     5,995      504.045   466.694    541.396
-sma_top   func    TT     5,995      370.007   343.634    396.379
-sma_top   func    FF     5,995      293.439   273.115    313.761
-sma_top   shift   SS     275        484.730   450.968    519.857
-sma_top   shift   TT     275        355.226   331.927    382.646
-sma_top   shift   FF     275        281.522   262.589    302.089
+sma_top   func    SS     5,994      498.528   461.164    535.894
+sma_top   func    TT     5,994      365.786   339.243    392.332
+sma_top   func    FF     5,994      289.842   269.636    310.047
+sma_top   shift   SS     274        475.751   441.869    511.762
+sma_top   shift   TT     274        348.785   324.621    373.554
+sma_top   shift   FF     274        276.351   257.205    295.070
 ========= ======= ====== ========== ========= ========== =========
 
-The figures are those of the release run (tile-signoff-4 and
-top-signoff-7). The tile's equal those of run tile-views-1; the top's moved
-with its layout since run top-views-1 (525.010 ps at SS in func then). The
+The figures are those of the release run of release 1.1 (tile-signoff-5 and
+top-signoff-8). The tile's equal those of runs tile-views-1 and -2; the
+top's moved with its layout since release 1.0 (504.045 ps at SS in func
+then, run top-views-2). The
 top's figures at SS and FF are estimates (see below).
 
 
@@ -139,18 +139,19 @@ inputs and outputs, agree within 1 ps. ``make views-check-fault`` feeds the
 generator a corner without a measured arrival, and the check a file with a
 budget 5 ps too long and a port name that matches nothing. Both must fail.
 
-In runs tile-views-2 and top-views-2, on the release run's layouts, every
-item passed at both levels (18 each), and the hand-off files gave the slack
-of the committed ones within 0.001 ps. These figures come from the layout's
-own extraction, and sign-off's, from its own, are in the README. The top's
-are estimates, and its functional setup reads -0.705 ps here where
-sign-off's extraction reads +8.9 ps (run top-signoff-7).
+In runs tile-views-3 and top-views-3, on the release run's layouts of
+release 1.1, every item passed at both levels (18 each), and the hand-off
+files gave the slack of the committed ones within 0.001 ps. These figures
+come from the layout's own extraction, and sign-off's, from its own, are in
+the README. The top's are estimates, and its functional setup reads
++14.850 ps here where sign-off's extraction reads +0.2 ps (run
+top-signoff-8).
 
 ========= ====== ================ ===============
 Level     Mode   Setup at SS (ps) Hold at SS (ps)
 ========= ====== ================ ===============
 sma_tile  func   20.205           26.923
 sma_tile  shift  5,745.108        31.571
-sma_top   func   -0.705           19.213
-sma_top   shift  5,406.625        14.699
+sma_top   func   14.850           33.505
+sma_top   shift  5,368.563        20.263
 ========= ====== ================ ===============

@@ -81,3 +81,8 @@ top-route-31,2026-12-21,e924172,sma_top,final,-55.8,-4301.7,5.2,0,,,,trial on br
 top-route-32,2026-12-21,cd65ebc,sma_top,final,0.6,0.0,13.4,0,,,,branch port-timing: activation port counts beats from beat_valid (RTL A2) with RTL B3; flow N and the trim; port timing (layout's parasitics) 12 of 12 pass (input setup +12.8 ps at SS); sign-off run of timing and logic checks: slack FAIL setup -9.1 ps at SS (u_tile[12]/res_data[67] to u_drain.sums[67]; 5 endpoints); port skew 24.6 ps; equiv; rtl; electrical; clocks PASS; see top-route-33.rst
 top-route-33,2026-12-21,2234727,sma_top,final,14.6,0.0,13.4,0,,,,branch port-timing: top-route-32 with the routed repair aimed at 15 ps of setup (six cells added); whole top sign-off run on it: 27 checks pass; levels and record fail from how the run was made (tile run on other RTL; no row for its configuration name); setup +0.2 ps at SS; hold +12.9 ps at FF; port skew 24.5 ps; IR VDD 0.90% and VSS 1.36%; power 129.06 mW; own port timing on its parasitics 12 of 12 pass (input setup +7.3 ps); see top-route-33.rst
 port-equivalence-1,2026-12-21,e15f64d,sma_top,equivalence,,,,,,,,activation port and result FIFO against release 1.0: miter proved by k-induction of depth 2 with relating invariants (94 to 134 s and 3 s); lockstep run 57 of 57 pass with 134722 cycles equal; synthesized ports sequentially equal to the release RTL (248 s and 119 s); each check fails on both planted differences; see port-equivalence-1.rst
+tile-signoff-5,2026-12-21,b9eecce,sma_tile,sign-off,26.2,0.0,5.2,0,0,22108,4012,make signoff on a clean checkout of b9eecce (the release run of release 1.1): SIGNOFF PASS; 26 checks pass; width goal die_width_um 105.62 um; IR 0.36%; layout identical to tile-signoff-4; see top-signoff-8.rst
+top-signoff-8,2026-12-21,b9eecce,sma_top,sign-off,0.2,0.0,12.9,0,0,72019,10226,make signoff on a clean checkout of b9eecce (the release run of release 1.1): SIGNOFF PASS; 28 checks pass; port skew 24.5 ps at SS; IR VDD 0.90% and VSS 1.36% with the last VSS strap 40 um below the north edge; power 129.06 mW; own checks all pass (port timing input setup +7.3 ps); layout identical to top-route-33; see top-signoff-8.rst
+top-ir-8,2026-12-21,b9eecce,sma_top,sign-off ir,,,,,,,,release run of release 1.1; the last VDD strap 40 um below the north edge: VDD 1.21% and VSS 0.90%; see top-signoff-8.rst
+tile-views-3,2026-12-22,b9eecce,sma_tile,views,,,,,,,,views check on the release run of release 1.1 (make views-check in its clone): 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +20.205 ps and hold +26.923 ps at SS; arrivals equal to tile-views-2
+top-views-3,2026-12-22,b9eecce,sma_top,views,,,,,,,,views check on the release run of release 1.1: 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +14.850 ps and hold +33.505 ps at SS on the layout's own extraction (sign-off +0.2 ps); func mean arrival 498.528 ps at SS
