@@ -85,3 +85,8 @@ extraction-1,2026-12-21,6681861,sma_top,final (timed again),-0.3,-0.3,13.0,,,720
 extraction-1,2026-12-21,6681861,sma_tile,final (timed again),23.5,0.0,4.6,,,,,release 1.0's tile timed again one corner a session with the same extraction rules; was +19.5 setup and +5.1 hold; sign-off +26.2 and +5.2; see extraction-1.rst
 tile-clock-vt-1,2026-12-21,uncommitted,sma_tile,final,24.0,0.0,5.8,0,,22365,4141,trial from the release run's placed tile: clock gates made LVT before the tree is built and their other flavours barred; the builder put a buffer behind 850 of the 907 gates (1089 clock buffers against 610); utilization 57.90% over 57%; sign-off slack run: setup +24.0 ps at SS and hold +5.8 ps at FF; not kept; see tile-clock-vt-1.rst
 tile-clock-vt-2,2026-12-21,f217b15,sma_tile,final,22.6,0.0,9.0,0,,22105,4039,from the release run's placed tile: clock gates made LVT after the tree is built and their other flavours barred through the repairs; every clock cell LVT; sign-off slack run: setup +22.6 ps at SS (release 1.0 +26.2) and hold +9.0 ps at FF (+5.2); skew 17.6 ps at SS; SLVT 4.34% and RVT 74.26%; utilization 56.48%; leakage at TT 20.9 uW against 40.2; kept; see tile-clock-vt-1.rst
+tile-signoff-5,2026-12-21,b9eecce,sma_tile,sign-off,26.2,0.0,5.2,0,0,22108,4012,make signoff on a clean checkout of b9eecce (the release run of release 1.1): SIGNOFF PASS; 26 checks pass; width goal die_width_um 105.62 um; IR 0.36%; layout identical to tile-signoff-4; see top-signoff-8.rst
+top-signoff-8,2026-12-21,b9eecce,sma_top,sign-off,0.2,0.0,12.9,0,0,72019,10226,make signoff on a clean checkout of b9eecce (the release run of release 1.1): SIGNOFF PASS; 28 checks pass; port skew 24.5 ps at SS; IR VDD 0.90% and VSS 1.36% with the last VSS strap 40 um below the north edge; power 129.06 mW; own checks all pass (port timing input setup +7.3 ps); layout identical to top-route-33; see top-signoff-8.rst
+top-ir-8,2026-12-21,b9eecce,sma_top,sign-off ir,,,,,,,,release run of release 1.1; the last VDD strap 40 um below the north edge: VDD 1.21% and VSS 0.90%; see top-signoff-8.rst
+tile-views-3,2026-12-22,b9eecce,sma_tile,views,,,,,,,,views check on the release run of release 1.1 (make views-check in its clone): 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +20.205 ps and hold +26.923 ps at SS; arrivals equal to tile-views-2
+top-views-3,2026-12-22,b9eecce,sma_top,views,,,,,,,,views check on the release run of release 1.1: 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +14.850 ps and hold +33.505 ps at SS on the layout's own extraction (sign-off +0.2 ps); func mean arrival 498.528 ps at SS
