@@ -71,15 +71,19 @@ Setup margin of the top
   pins earlier, so the routed repair's aim does not reach sign-off as a
   margin. A comparison of both extractions on this layout found the causes
   (record ``runs/extraction-1.rst``). Flow changes after the release scale
-  the flow's extraction rules by metal and aim the routed repair at 20 ps;
-  no ``make signoff`` has run on them.
+  the flow's extraction rules by metal and aim the routed repair at 20 ps.
+  A whole sign-off of both levels built with them in the development build
+  read +18.5 ps of setup at SS at the top (run top-signoff-9); no ``make
+  signoff`` on a clean checkout has run on them.
 
 Clock gates of the tile
   853 of the tile's 907 clock gates are SLVT, as the tree builder left
   them, while its clock buffers are LVT, against the plan's rule of one
   flavour in each clock branch. A flow change after the release makes them
-  LVT after the tree is built (record ``runs/tile-clock-vt-1.rst``); no
-  ``make signoff`` has run on it.
+  LVT after the tree is built (record ``runs/tile-clock-vt-1.rst``), and
+  the tile then passed a whole sign-off in the development build with
+  +22.6 ps of setup at SS and +9.0 ps of hold at FF (run tile-signoff-6);
+  no ``make signoff`` on a clean checkout has run on it.
 
 The README lists the known weaknesses that do not fail a check.
 

@@ -431,7 +431,16 @@ top-route-16 and top-route-17). The global routes' estimate read the H-tree
 50 to 70 ps late, so the chains are not aimed again there. Sign-off's
 extraction puts the coupling of a long wire at its far end, where the
 layout's own extraction spreads it along the wire, and read the tile clock
-pins 15 to 28 ps later in the run of commit 8cf6972 (top-signoff-3).
+pins 15 to 28 ps later in the run of commit 8cf6972 (top-signoff-3). The
+flow therefore extracts the routed wires with the kit's rules scaled by
+metal: capacitance to sign-off's per um on M2 to M7, and the resistance of
+M6 and M7, on which the H-tree runs, raised by a quarter to stand for the
+coupling at the far end. Rows 0 and 2 of the tiles are trimmed 15 ps
+against rows 1 and 3, the mean gap that sign-off reads between the pairs
+beyond the tree stage's estimate. On main's layouts the flow reads the tile
+clock pins 8.2 ps early to 0.5 ps late against sign-off (run
+top-signoff-9). The H-tree's nets carry a rule of twice the width and
+spacing, but their routed segments come out at the default width.
 
 Port timing
 -----------
@@ -709,9 +718,10 @@ behind the top's gates from SLVT buffers, although its list names LVT
 buffers alone. The clock tree stage of each level therefore makes every
 clock gate LVT once the tree is built, and the top's stage also every
 buffer behind a gate. The tile's later stages bar the gate's other
-flavours, so that no repair moves a gate back. None of the top's repairs
-moved a clock cell off LVT in release 1.0. Every clock cell of both levels
-is LVT in the final databases.
+flavours, so that no repair moves a gate back. ``make vt-timing-report``
+counts the clock cells of both final databases by kind, flavour and level
+of the tree. On main's layouts (runs tile-signoff-6 and top-signoff-9)
+every clock cell of both levels is LVT:
 
 =========  ===============================  =======  =======  =======
 Level      Clock cells                      SLVT     LVT      RVT
@@ -719,53 +729,46 @@ Level      Clock cells                      SLVT     LVT      RVT
 tile       buffers ahead of the gates       0        155      0
 tile       clock gates                      0        907      0
 tile       buffers behind the gates         0        455      0
-top        buffers ahead of the gates       0        184      0
+top        buffers ahead of the gates       0        194      0
 top        clock gates                      0        979      0
-top        buffers behind the gates         0        955      0
+top        buffers behind the gates         0        1,009    0
 =========  ===============================  =======  =======  =======
 
-The tile's clock passes through at most seven clock cells, the top's through
-at most nineteen, most of them the delay chains of its branches, and ``make
-vt-timing-report`` gives each count by level of the tree. The tile is that
-of run tile-clock-vt-2, and the top that of the release run of release 1.0
-(top-signoff-7). The tile's clock gates were SLVT until that run, 853 of its
-907 gates, and a tree of the same size with LVT gates took SLVT from 7.34% to
-4.34% of the tile's cells.
+The tile's clock passes through at most seven clock cells, the top's
+through at most seventeen down to its own flops, most of them the delay
+chains of its branches. In release 1.1 the tile's gates were still as the
+builder left them, 853 SLVT and 54 LVT. Made LVT after the tree was built,
+they cost the tile 3.6 ps of setup at SS and gave it 3.8 ps of hold at FF
+in sign-off's slack check (+22.6 ps and +9.0 ps, against +26.2 ps and
++5.2 ps), with the tree's size unchanged and SLVT down from 7.34% to 4.34%
+of the tile's cells (record ``runs/tile-clock-vt-1.rst``). Made LVT before
+the build, the gates took a buffer behind 850 of them and the tile over its
+utilization, so the gates are swapped after it.
 
-The mix after each stage is given below, for the tile of run
-tile-clock-vt-2 and the top of the closing run (top-signoff-6), which the
-release run of release 1.0 (top-signoff-7) rebuilt DEF for DEF. The first
-four rows come from the flow's stage reports, and the last from ``make
-vt-timing-report``.
+The mix after each stage of main's layouts (runs tile-signoff-6 and
+top-signoff-9) is given below. The first four rows come from the flow's
+stage reports, and the last from the own Vt mix check.
 
 ========================== ======== ======== ======== ======== ======== ========
 Stage                      Tile     Tile     Tile     Top      Top      Top
                            cells    SLVT     RVT      cells    SLVT     RVT
 ========================== ======== ======== ======== ======== ======== ========
-synthesis, scan flops in   18,310   6.2%     82.4%    21,391   15.3%    74.3%
-placement                  20,129   8.2%     75.0%    58,705   15.4%    66.4%
-clock tree and repair      21,669   4.9%     73.1%    64,326   14.0%    66.1%
-global routing and repair  22,105   4.3%     74.3%    67,431   13.5%    67.5%
-final routed database      22,105   4.34%    74.26%   67,431   13.49%   67.55%
+synthesis                  18,310   6.2%     82.4%    21,494   14.0%    73.9%
+placement                  20,129   8.2%     75.0%    59,845   16.5%    66.5%
+clock tree and repair      21,669   4.9%     73.1%    61,778   10.6%    71.6%
+global routing and repair  22,105   4.3%     74.3%    66,158   9.8%     72.9%
+final routed database      22,105   4.34%    74.26%   65,550   9.96%    72.25%
 ========================== ======== ======== ======== ======== ======== ========
 
 You get the worst slack and its path for each level, mode and corner, with
-the layout's own extraction, from ``make vt-timing-report``. On the release
-run's databases of release 1.1 it reads every level, mode and corner without
-a violation: the top's functional setup +13.2 ps at SS and hold +13.4 ps at
-FF, the tile's +19.5 ps and +5.1 ps. Sign-off, with its own extraction,
-which is the one that judges, gave the tile setup +26.2 ps and hold +5.2 ps
-and the top setup +0.2 ps and hold +12.9 ps. The layout's extraction reads
-the tile clock pins about 19 ps earlier than sign-off's and the top's long
-data wires slower, so its figures are not a sign-off verdict (run
-extraction-1). No setup or hold violation comes with the Vt mix in sign-off's
-timing.
-
-The tile of run tile-clock-vt-2, with its LVT clock gates, reads +18.5 ps of
-setup at SS and +9.1 ps of hold at FF in that report. Sign-off's slack check
-gave it +22.6 ps and +9.0 ps, against +26.2 ps and +5.2 ps for the tile of
-release 1.0, so the LVT gates cost 3.6 ps of setup at SS and gain 3.8 ps of
-hold at FF.
+the flow's extraction, from ``make vt-timing-report``. On main's layouts it
+reads every level, mode and corner without a violation: the top's
+functional setup +15.2 ps at SS and hold +13.0 ps at FF, the tile's
++21.6 ps and +8.5 ps. Sign-off, with its own extraction, which is the one
+that judges, gave the tile setup +22.6 ps and hold +9.0 ps and the top
+setup +18.5 ps and hold +11.6 ps. The flow's extraction scales the kit's
+rules by metal to sign-off's (section Clock tree, run extraction-1), and no
+setup or hold violation comes with the Vt mix in sign-off's timing.
 
 
 Sign-off and verification
