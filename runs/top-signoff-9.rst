@@ -91,8 +91,8 @@ On the layouts and sign-off parasitics of this run:
   0.86%, at most 2%;
 - flat timing across the hierarchy: functional mode setup +18.5 ps at SS
   and +223.9 ps at FF, hold +24.1 ps at SS and +10.0 ps at FF (inside
-  ``u_tile[13]``); PASS on the functional mode. The shift mode's sessions
-  had not finished when this was recorded;
+  ``u_tile[13]``); shift mode setup +2,847.7 ps at SS and +4,397.3 ps at
+  FF, hold +24.1 ps and +10.0 ps; PASS;
 - Vt mix and timing report (``make vt-timing-report``, the flow's
   extraction): every level, mode and corner without a violation, the top
   +15.2 ps of setup at SS and +13.0 ps of hold at FF, the tile +21.6 ps
