@@ -91,7 +91,7 @@ top-ir-8,2026-12-21,b9eecce,sma_top,sign-off ir,,,,,,,,release run of release 1.
 tile-views-3,2026-12-22,b9eecce,sma_tile,views,,,,,,,,views check on the release run of release 1.1 (make views-check in its clone): 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +20.205 ps and hold +26.923 ps at SS; arrivals equal to tile-views-2
 top-views-3,2026-12-22,b9eecce,sma_top,views,,,,,,,,views check on the release run of release 1.1: 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +14.850 ps and hold +33.505 ps at SS on the layout's own extraction (sign-off +0.2 ps); func mean arrival 498.528 ps at SS
 tile-final-5,2026-12-21,0b1eaf2,sma_tile,final,21.6,0.0,9.3,0,,22105,4039,development build from the release run's placement: clock gates LVT after the tree (as tile-clock-vt-2) and the scaled extraction rules at the final stage; DEF as tile-clock-vt-2's; see top-signoff-9.rst
-tile-signoff-6,2026-12-22,0b1eaf2,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,whole sign-off of tile-final-5 with --record: SIGNOFF PASS; 26 checks pass; power 5.52 mW (5.84 in release 1.1); IR 0.35%; see top-signoff-9.rst
+tile-signoff-6,2026-12-22,0b1eaf2,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,whole sign-off of tile-final-5 with --record: SIGNOFF PASS (a first whole run without --record ended SIGNOFF FAIL on the record check alone; power 5.52 mW against the recorded 5.84 mW); 26 checks pass; power 5.52 mW (5.84 in release 1.1); IR 0.35%; see top-signoff-9.rst
 top-route-34,2026-12-21,0b1eaf2,sma_top,final,15.2,0.0,13.0,0,,65550,,development build from synthesis on tile-final-5's views: scaled extraction; routed repair aimed at 20 ps; rows 0 and 2 trimmed 15 ps; sign-off slack of its layout +18.5 ps setup SS and +11.6 ps hold FF; own port timing +10.6 ps; see top-signoff-9.rst
 top-signoff-9,2026-12-22,0b1eaf2,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,whole sign-off of top-route-34 with --record: SIGNOFF PASS; 28 checks pass; port skew 37.8 ps at SS; IR VDD 0.85% and VSS 1.40% with the last VSS strap 40 um below the north edge; power 123.12 mW; flow within 3.3 ps of sign-off on setup SS and hold; see top-signoff-9.rst
 top-ir-9,2026-12-22,0b1eaf2,sma_top,sign-off ir,,,,,,,,top-route-34 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-9.rst
