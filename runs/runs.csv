@@ -95,3 +95,8 @@ tile-signoff-6,2026-12-22,0b1eaf2,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,
 top-route-34,2026-12-21,0b1eaf2,sma_top,final,15.2,0.0,13.0,0,,65550,,development build from synthesis on tile-final-5's views: scaled extraction; routed repair aimed at 20 ps; rows 0 and 2 trimmed 15 ps; sign-off slack of its layout +18.5 ps setup SS and +11.6 ps hold FF; own port timing +10.6 ps; see top-signoff-9.rst
 top-signoff-9,2026-12-22,0b1eaf2,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,whole sign-off of top-route-34 with --record: SIGNOFF PASS; 28 checks pass; port skew 37.8 ps at SS; IR VDD 0.85% and VSS 1.40% with the last VSS strap 40 um below the north edge; power 123.12 mW; flow within 3.3 ps of sign-off on setup SS and hold; see top-signoff-9.rst
 top-ir-9,2026-12-22,0b1eaf2,sma_top,sign-off ir,,,,,,,,top-route-34 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-9.rst
+tile-signoff-7,2026-12-22,5a6917f,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,make signoff on a clean checkout of 5a6917f (the release run of release 1.2): SIGNOFF PASS; 26 checks pass; width goal die_width_um 105.62 um; IR VDD 0.35% and VSS 0.31%; power 5.52 mW; every clock cell LVT; final DEF identical to tile-final-5's and figures equal to tile-signoff-6; see top-signoff-10.rst
+top-signoff-10,2026-12-22,5a6917f,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,make signoff on a clean checkout of 5a6917f (the release run of release 1.2): SIGNOFF PASS; 28 checks pass; port skew 37.8 ps at SS; IR VDD 0.85% and VSS 1.40% with the last VSS strap 40 um below the north edge; power 123.12 mW; own checks all pass (port timing input setup +10.6 ps; clock tree 578.0 ps and skew 77.2/63.9 ps); final DEF identical to top-route-34's and figures equal to top-signoff-9; see top-signoff-10.rst
+top-ir-10,2026-12-22,5a6917f,sma_top,sign-off ir,,,,,,,,release run of release 1.2; the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-10.rst
+tile-views-4,2026-12-22,5a6917f,sma_tile,views,,,,,,,,views check on the release run of release 1.2 (make views-check in its clone): 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +22.278 ps and hold +24.281 ps at SS on the layout's own extraction; func mean arrival 214.471 ps at SS
+top-views-4,2026-12-22,5a6917f,sma_top,views,,,,,,,,views check on the release run of release 1.2: 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +15.387 ps and hold +33.643 ps at SS on the layout's own extraction (sign-off +18.5 ps); func mean arrival 510.907 ps at SS
