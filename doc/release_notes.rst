@@ -2,6 +2,96 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is the commit tagged ``v1.2``, whose design files are those of
+commit 5a6917f. Both levels are signed off: the sign-off command ends
+SIGNOFF PASS at the tile and at the top, and every one of the project's own
+checks passes.
+
+What changed
+------------
+
+- The flow extracts routed wires with the kit's rules scaled by metal, so
+  that its timing reads as sign-off's does: capacitance to sign-off's per
+  um on M2 to M7, and the resistance of M6 and M7 raised by a quarter to
+  stand for sign-off's coupling at the far end of long wires (record
+  ``runs/extraction-1.rst``). ``make parasitics-report`` compares the two
+  extractions on a routed top.
+- The tile's clock gates are made LVT once its tree is built, and their
+  other flavours are barred in the repairs after it, so that every clock
+  cell of both levels is LVT (record ``runs/tile-clock-vt-1.rst``). ``make
+  vt-timing-report`` lists the clock cells by kind, flavour and level of
+  the tree.
+- The routed repair aims at 20 ps of setup, and the tile rows 0 and 2 are
+  trimmed 15 ps against rows 1 and 3, the mean gap that sign-off reads.
+- ``make top-retime`` times a final top again as the final stage does.
+- ``signoff/pending`` lists the flow's misses of its 5 ps aim against
+  sign-off, and the design's own assertions that fired alike in both tops
+  in one stalled reset case of the lockstep run (see What is open).
+
+What the release holds is what release 1.0 held, listed below.
+
+The run
+-------
+
+The release was checked by one ``RECORD=1 make signoff`` on a fresh clone
+of commit 5a6917f with an empty build folder, from 03:30 to 06:20 on
+2026-12-22 (runs tile-signoff-7, top-signoff-10 and top-ir-10, and the own
+checks on their layouts; record ``runs/top-signoff-10.rst``). It rebuilt
+both levels from RTL to GDS at four threads. The final DEFs of both levels
+are byte for byte those of the development build's runs tile-final-5 and
+top-route-34, and every sign-off figure equals that of runs tile-signoff-6
+and top-signoff-9. The views check on its layouts passed 18 items at each
+level (runs tile-views-4 and top-views-4).
+
+========================================= ===================== ==============================
+Item                                      Limit                 Release run
+========================================= ===================== ==============================
+Sign-off verdict, tile                    SIGNOFF PASS          PASS, 26 checks
+Sign-off verdict, top                     SIGNOFF PASS          PASS, 28 checks
+Setup and hold, tile                      no negative slack     +22.6 ps at SS, +9.0 ps at FF
+Setup and hold, top                       no negative slack     +18.5 ps at SS, +11.6 ps at FF
+Port-register skew, top                   at most 44.45 ps      37.8 ps at SS
+Port timing against the neighbours        no negative slack     input setup +10.6 ps at SS
+Static IR drop, top (each rail's last     2% of the supply      VSS 1.40%, VDD 1.18%
+strap 40 um below the north edge)
+Top outline                               at most 186,000 um2   182,575 um2
+Power, top (sign-off's corner)                                  123.1 mW
+Clock cells                               one Vt a branch       every clock cell LVT
+Own checks                                every one passes      every one passes
+========================================= ===================== ==============================
+
+What is open
+------------
+
+The flow against sign-off
+  The flow reads the top's worst setup at SS and hold at both corners
+  within 3.3 ps of sign-off, and 14 of the 16 tile clock pins within 4 ps.
+  Two figures miss the aim of 5 ps. Setup at FF reads 8.5 ps apart, on a
+  port whose budget counts from a reference register that the two timers
+  pick differently (run extraction-1). The clock pins of ``u_tile[6]`` and
+  ``u_tile[7]`` read 8 ps early, because the half row of the H-tree that
+  feeds them is one straight wire with the most coupling of any, which
+  sign-off puts at its far end (run extraction-2). Both stand in
+  ``signoff/pending``.
+
+Assertions after a one-cycle reset
+  In the lockstep run's reset1 case with half the cycles stalled (seed 3),
+  the top's assertions "tile N returned a credit it never had" and "window
+  late or wrong" fire at the end of the reset, alike in the release 1.0 top
+  and this one, while every output matches. The run passes, since it judges
+  equality. The cause, found after the release, lies in the assertions
+  alone (record ``runs/assertion-reset-1.rst`` on main).
+
+Port-register skew
+  Sign-off's port-register skew is 37.8 ps of its 44.45 ps (24.5 ps in
+  release 1.1), with the weight port's data registers 38 ps before the
+  mean, since the LVT clock gates made the tiles' branches about 6 ps later.
+
+The README lists the known weaknesses that do not fail a check.
+
 Release 1.1
 ===========
 
@@ -85,7 +175,8 @@ Clock gates of the tile
   +22.6 ps of setup at SS and +9.0 ps of hold at FF (run tile-signoff-6);
   no ``make signoff`` on a clean checkout has run on it.
 
-The README lists the known weaknesses that do not fail a check.
+Release 1.2 closes both items. The README lists the known weaknesses that
+do not fail a check.
 
 Release 1.0
 ===========

@@ -437,9 +437,9 @@ metal: capacitance to sign-off's per um on M2 to M7, and the resistance of
 M6 and M7, on which the H-tree runs, raised by a quarter to stand for the
 coupling at the far end. Rows 0 and 2 of the tiles are trimmed 15 ps
 against rows 1 and 3, the mean gap that sign-off reads between the pairs
-beyond the tree stage's estimate. On main's layouts the flow reads the tile
-clock pins 8.2 ps early to 0.5 ps late against sign-off (run
-top-signoff-9). The H-tree's nets carry a rule of twice the width and
+beyond the tree stage's estimate. In release 1.2 the flow reads the tile
+clock pins 8.2 ps early to 0.5 ps late against sign-off (runs top-signoff-9
+and -10, whose layouts are equal). The H-tree's nets carry a rule of twice the width and
 spacing, but their routed segments come out at the default width.
 
 Port timing
@@ -498,8 +498,8 @@ and no margin, after the rest of the top's. To keep the first pass off
 them, the flow declares their hold paths false for that pass alone and
 removes the exception before the second pass, which repairs them; no
 exception reaches the constraints, and sign-off times their hold in full
-(release run top-signoff-8 of release 1.1: hold +12.9 ps at FF for the
-whole top, and the own port timing check's input hold +73.0 ps against
+(release run top-signoff-10 of release 1.2: hold +11.6 ps at FF for the
+whole top, and the own port timing check's input hold +51.3 ps against
 neighbours at 320 ps). The routed repair keeps its 5 ps hold margin for
 every path. The output registers stay with the rest of the top, and their
 hold is padded where the neighbours need it.
@@ -720,8 +720,8 @@ clock gate LVT once the tree is built, and the top's stage also every
 buffer behind a gate. The tile's later stages bar the gate's other
 flavours, so that no repair moves a gate back. ``make vt-timing-report``
 counts the clock cells of both final databases by kind, flavour and level
-of the tree. On main's layouts (runs tile-signoff-6 and top-signoff-9)
-every clock cell of both levels is LVT:
+of the tree. In release 1.2 (release runs tile-signoff-7 and
+top-signoff-10) every clock cell of both levels is LVT:
 
 =========  ===============================  =======  =======  =======
 Level      Clock cells                      SLVT     LVT      RVT
@@ -745,8 +745,8 @@ of the tile's cells (record ``runs/tile-clock-vt-1.rst``). Made LVT before
 the build, the gates took a buffer behind 850 of them and the tile over its
 utilization, so the gates are swapped after it.
 
-The mix after each stage of main's layouts (runs tile-signoff-6 and
-top-signoff-9) is given below. The first four rows come from the flow's
+The mix after each stage of release 1.2's layouts (release runs
+tile-signoff-7 and top-signoff-10) is given below. The first four rows come from the flow's
 stage reports, and the last from the own Vt mix check.
 
 ========================== ======== ======== ======== ======== ======== ========
@@ -761,8 +761,8 @@ final routed database      22,105   4.34%    74.26%   65,550   9.96%    72.25%
 ========================== ======== ======== ======== ======== ======== ========
 
 You get the worst slack and its path for each level, mode and corner, with
-the flow's extraction, from ``make vt-timing-report``. On main's layouts it
-reads every level, mode and corner without a violation: the top's
+the flow's extraction, from ``make vt-timing-report``. On release 1.2's
+layouts it reads every level, mode and corner without a violation: the top's
 functional setup +15.2 ps at SS and hold +13.0 ps at FF, the tile's
 +21.6 ps and +8.5 ps. Sign-off, with its own extraction, which is the one
 that judges, gave the tile setup +22.6 ps and hold +9.0 ps and the top
