@@ -359,9 +359,12 @@ module sma_top
 
   // Window latency: a weight packet that enters an empty port at edge t (E1) and issues at once is
   // loaded into the column registers at edge t+2 (E3). The 14-cycle limit leaves the tile until edge t+13.
+  // The packet and its issue must fall out of reset: the disable condition reads the reset already
+  // released at the edge that leaves it, while the sampled values still come from before the reset.
   property pin_to_column(int c);
     @(posedge clk) disable iff (!reset_n)
-      $past(w_valid && w_ready && w_type == PACKET_WEIGHTS && port_empty, 3) && $past(issue, 2)
+      $past(w_valid && w_ready && w_type == PACKET_WEIGHTS && port_empty && reset_n, 3) && $past(issue, 2)
+      && $past(reset_n, 2) && $past(reset_n, 1) && reset_n
       |-> column_valid[c] && column_weight[c] == $past(w_data, 3);
   endproperty
 

@@ -61,13 +61,16 @@ module sma_top_credits
     end
   end
 
-  // Keep every counter within the tile queue
+  // Keep every counter within the tile queue. A tile enters reset a cycle after the top does, so
+  // it can still return a credit that the reset has already taken back; the counters ignore it. The
+  // checks on returned credits therefore need the reset released as sampled at the edge, not only
+  // as the disable condition reads it, which is already released at the edge that leaves reset.
   for (genvar k = 0; k < TILES; k++) begin : g_check
     assert property (@(posedge clk) disable iff (!reset_n) credits[k] <= QUEUE_DEPTH)
       else $error("credit counter of tile %0d above %0d", k, QUEUE_DEPTH);
-    assert property (@(posedge clk) disable iff (!reset_n) issue |-> (credits[k] != 3'd0) || win_credit[k])
+    assert property (@(posedge clk) disable iff (!reset_n) reset_n && issue |-> (credits[k] != 3'd0) || win_credit[k])
       else $error("credit counter of tile %0d below zero", k);
-    assert property (@(posedge clk) disable iff (!reset_n) win_credit[k] && !issue |-> credits[k] != QUEUE_DEPTH)
+    assert property (@(posedge clk) disable iff (!reset_n) reset_n && win_credit[k] && !issue |-> credits[k] != QUEUE_DEPTH)
       else $error("tile %0d returned a credit it never had", k);
   end
 
