@@ -81,8 +81,10 @@ for run in "${runs[@]}"; do
   seconds=$((SECONDS - start))
   compared=$(sed -n -E 's/^LOCKSTEP ([0-9]+) cycles compared, no difference$/\1/p' "$log")
 
-  # Sort the RTL's own assertion messages by top, without their file and line, which must
-  # fire alike in both
+  # Sort the RTL's own assertion messages by top, without their file and line. The current top
+  # must fire none. The release 1.0 top's are listed: its window latency assertion reads the
+  # reset only as the disable condition does, already released at the edge that leaves it, and
+  # fires after a reset of one cycle.
   awk '
     /^ERROR: / { message = substr($0, 8); sub(/^[^ ]*:[0-9]+: /, "", message); next }
     /^ *Time: / && message != "" {
@@ -94,6 +96,7 @@ for run in "${runs[@]}"; do
     }' "$log"
   touch "$log.current" "$log.release" "$log.bench"
   fired=$(wc -l < "$log.current")
+  released=$(wc -l < "$log.release")
 
   if grep -q '^LOCKSTEP FAIL' "$log"; then
     judge FAIL "$name: the tops differ $(grep -m 1 '^LOCKSTEP FAIL' "$log" | sed 's/^LOCKSTEP FAIL //') ($seconds s)"
@@ -101,16 +104,16 @@ for run in "${runs[@]}"; do
     if [ "$stop_at_difference" = 1 ]; then
       break
     fi
-  elif ! cmp -s "$log.current" "$log.release"; then
-    judge FAIL "$name: the RTL's own assertions fire differently in the two tops ($seconds s)"
-    diff "$log.current" "$log.release" | head -n 4 | sed 's/^/    /'
+  elif [ "$fired" -gt 0 ]; then
+    judge FAIL "$name: $fired of the current top's own assertion messages ($seconds s)"
+    cut -d ' ' -f 3- "$log.current" | sed -E 's/[0-9]+/N/g' | sort | uniq -c | sed 's/^ */    /'
   elif [ -z "$compared" ] || ! grep -q '^BENCH PASS$' "$log" || [ -s "$log.bench" ] \
-      || { [ $status -ne 0 ] && [ "$fired" -eq 0 ]; }; then
+      || { [ $status -ne 0 ] && [ "$released" -eq 0 ]; }; then
     judge FAIL "$name: ended without both verdicts (exit status $status), see $log"
     grep -m 4 -E 'ERROR|error|hung|BENCH FAIL' "$log" | sed 's/^/    /'
-  elif [ "$fired" -gt 0 ]; then
-    judge PASS "$name: $compared cycles equal, and $fired of the RTL's own assertion messages alike in both tops ($seconds s)"
-    cut -d ' ' -f 3- "$log.current" | sed -E 's/[0-9]+/N/g' | sort | uniq -c | sed 's/^ */    /'
+  elif [ "$released" -gt 0 ]; then
+    judge PASS "$name: $compared cycles equal, and $released assertion messages of the release 1.0 top alone ($seconds s)"
+    cut -d ' ' -f 3- "$log.release" | sed -E 's/[0-9]+/N/g' | sort | uniq -c | sed 's/^ */    /'
   else
     judge PASS "$name: $compared cycles equal ($seconds s)"
   fi

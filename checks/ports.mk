@@ -44,6 +44,13 @@ $(PORT_FAULTS)/activation/sma_top_activation.sv: rtl/sma_top_activation.sv check
 
 PORT_MUTANTS := $(PORT_FAULTS)/activation/sma_top_activation.sv $(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv
 
+# Plant a credit counter that takes each credit of tile 0 twice, which the outputs do not show
+# in the bench's runs but the top's own assertions do
+$(PORT_FAULTS)/credits/sma_top_credits.sv: rtl/sma_top_credits.sv checks/plant_fault.py
+	python3 checks/plant_fault.py replace-line --source $< --output $@ \
+	  --old "credits[k] <= credits[k] + 3'(win_credit[k]) - 3'(issue);" \
+	  --new "credits[k] <= credits[k] + 3'(win_credit[k]) + 3'(win_credit[k] && k == 0) - 3'(issue);"
+
 # The miter must find each planted difference from reset, within 14 cycles
 port-miter-fault: $(PORT_MUTANTS)
 	$(call expect_failure,MODE=bmc DEPTH=14 ENGINE='abc bmc3' CURRENT=$(PORT_FAULTS)/activation/sma_top_activation.sv \
@@ -53,14 +60,18 @@ port-miter-fault: $(PORT_MUTANTS)
 	  WORK=$(PORT_FAULTS)/miter bash checks/port_miter.sh result_fifo,\
 	  '^FAIL  miter result_fifo: the forms differ after reset',$(PORT_FAULTS)/miter_result_fifo.log)
 
-# The lockstep run must stop on each planted difference
-port-lockstep-fault: $(PORT_MUTANTS)
+# The lockstep run must stop on each planted difference, and fail on the current top's own
+# assertions
+port-lockstep-fault: $(PORT_MUTANTS) $(PORT_FAULTS)/credits/sma_top_credits.sv
 	$(call expect_failure,SUBSTITUTE=rtl/sma_top_activation.sv:$(PORT_FAULTS)/activation/sma_top_activation.sv \
 	  STOP_AT_DIFFERENCE=1 WORK=$(PORT_FAULTS)/lockstep_activation bash checks/lockstep.sh,\
 	  '^FAIL  .*: the tops differ in compared cycle',$(PORT_FAULTS)/lockstep_activation.log)
 	$(call expect_failure,SUBSTITUTE=rtl/sma_top_result_fifo.sv:$(PORT_FAULTS)/result_fifo/sma_top_result_fifo.sv \
 	  STOP_AT_DIFFERENCE=1 WORK=$(PORT_FAULTS)/lockstep_result_fifo bash checks/lockstep.sh,\
 	  '^FAIL  .*: the tops differ in compared cycle',$(PORT_FAULTS)/lockstep_result_fifo.log)
+	$(call expect_failure,SUBSTITUTE=rtl/sma_top_credits.sv:$(PORT_FAULTS)/credits/sma_top_credits.sv \
+	  STALL_PERCENTS=20 SEEDS=1 WORK=$(PORT_FAULTS)/lockstep_credits bash checks/lockstep.sh,\
+	  '^FAIL  .*: [0-9]+ of the current top.s own assertion messages',$(PORT_FAULTS)/lockstep_credits.log)
 
 # The equivalence check must find each planted difference
 port-equivalence-fault: $(PORT_MUTANTS)
