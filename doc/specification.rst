@@ -891,14 +891,19 @@ reset, because neither form resets it.
 The lockstep run uses the testbench unchanged, under a wrapper top that adds
 the release 1.0 top. It takes the bench's nine runs, then each test again with
 20% and 50% stalls and three seeds, 57 runs in the four-state simulator. It
-stops at the first difference, and the assertions inside the RTL must fire
-alike in both tops.
+stops at the first difference, and fails on any message of the current
+top's own assertions. The release 1.0 top's messages are listed but not
+judged, since its window latency assertion fires after a one-cycle reset
+(record ``runs/assertion-reset-1.rst``).
 
 Each check has a fault target (``port-miter-fault``, ``port-lockstep-fault``
 and ``port-equivalence-fault``) that changes one line in a copy of each port
 and must see the check fail. The result FIFO's copy takes its storage for
 empty when the pointers differ only in their wrap bits, and the activation
 port's copy counts a step from a staged tile number without ``beat_valid``.
+The lockstep run's target also plants a credit counter that takes each
+credit of tile 0 twice, which changes no output in these runs, and must see
+the current top's assertions fail the run.
 CI runs the miter, the lockstep run and their fault targets. The port
 equivalence takes several minutes at four threads and runs outside CI. None
 of these checks replaces the sign-off bench, equivalence or mutant checks.

@@ -126,7 +126,9 @@ all match the model and the two tops agree in every cycle. The two
 assertions use a disable condition that reads the reset after the edge, as
 the README says under What is closed and what is open for every assertion
 but the tile queue's, and that is the likely cause. It was not examined further, and the lockstep run lets such
-messages pass only when they fire alike in both tops.
+messages pass only when they fire alike in both tops. Run assertion-reset-1
+later found the cause and corrected the assertions (record
+``runs/assertion-reset-1.rst``).
 
 The miter covers each port alone. The lockstep run covers the top only
 under the testbench's cases and seeds. The equivalence check compares the
