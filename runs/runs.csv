@@ -96,3 +96,4 @@ top-route-34,2026-12-21,0b1eaf2,sma_top,final,15.2,0.0,13.0,0,,65550,,developmen
 top-signoff-9,2026-12-22,0b1eaf2,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,whole sign-off of top-route-34 with --record: SIGNOFF PASS; 28 checks pass; port skew 37.8 ps at SS; IR VDD 0.85% and VSS 1.40% with the last VSS strap 40 um below the north edge; power 123.12 mW; flow within 3.3 ps of sign-off on setup SS and hold; see top-signoff-9.rst
 top-ir-9,2026-12-22,0b1eaf2,sma_top,sign-off ir,,,,,,,,top-route-34 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-9.rst
 assertion-reset-1,2026-12-22,6cfb2bd,sma_top,simulation,,,,,,,,top window latency and returned-credit assertions need the sampled reset; lockstep 57 of 57 pass and the reset1 case at 50% stalls seed 3 fires no message of the current top (20 before); bench 10 of 10; synthesized top netlist identical; each changed check fails on a planted fault; see assertion-reset-1.rst
+extraction-2,2026-12-22,5a6917f,sma_top,final (read again),,,,,,,,why u_tile[6] and [7] clock pins read 8 ps early in the flow: the east half of clock_row1 is one straight M6 wire of 112.7 um with 15.5 fF of coupling that sign-off lumps at its far end (Elmore 29.6 against 22.6 ps); other half rows 4 to 12 fF and within 3.5 ps; no layout made; see extraction-2.rst
