@@ -100,3 +100,5 @@ top-signoff-10,2026-12-22,5a6917f,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,
 top-ir-10,2026-12-22,5a6917f,sma_top,sign-off ir,,,,,,,,release run of release 1.2; the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-10.rst
 tile-views-4,2026-12-22,5a6917f,sma_tile,views,,,,,,,,views check on the release run of release 1.2 (make views-check in its clone): 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +22.278 ps and hold +24.281 ps at SS on the layout's own extraction; func mean arrival 214.471 ps at SS
 top-views-4,2026-12-22,5a6917f,sma_top,views,,,,,,,,views check on the release run of release 1.2: 18 items pass; hand-off SDC slack equal to the committed within 0.001 ps; func setup +15.387 ps and hold +33.643 ps at SS on the layout's own extraction (sign-off +18.5 ps); func mean arrival 510.907 ps at SS
+assertion-reset-1,2026-12-22,6cfb2bd,sma_top,simulation,,,,,,,,top window latency and returned-credit assertions need the sampled reset; lockstep 57 of 57 pass and the reset1 case at 50% stalls seed 3 fires no message of the current top (20 before); bench 10 of 10; synthesized top netlist identical; each changed check fails on a planted fault; see assertion-reset-1.rst
+extraction-2,2026-12-22,5a6917f,sma_top,final (read again),,,,,,,,why u_tile[6] and [7] clock pins read 8 ps early in the flow: the east half of clock_row1 is one straight M6 wire of 112.7 um with 15.5 fF of coupling that sign-off lumps at its far end (Elmore 29.6 against 22.6 ps); other half rows 4 to 12 fF and within 3.5 ps; no layout made; see extraction-2.rst
