@@ -95,3 +95,4 @@ tile-signoff-6,2026-12-22,0b1eaf2,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,
 top-route-34,2026-12-21,0b1eaf2,sma_top,final,15.2,0.0,13.0,0,,65550,,development build from synthesis on tile-final-5's views: scaled extraction; routed repair aimed at 20 ps; rows 0 and 2 trimmed 15 ps; sign-off slack of its layout +18.5 ps setup SS and +11.6 ps hold FF; own port timing +10.6 ps; see top-signoff-9.rst
 top-signoff-9,2026-12-22,0b1eaf2,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,whole sign-off of top-route-34 with --record: SIGNOFF PASS; 28 checks pass; port skew 37.8 ps at SS; IR VDD 0.85% and VSS 1.40% with the last VSS strap 40 um below the north edge; power 123.12 mW; flow within 3.3 ps of sign-off on setup SS and hold; see top-signoff-9.rst
 top-ir-9,2026-12-22,0b1eaf2,sma_top,sign-off ir,,,,,,,,top-route-34 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-9.rst
+clock-ndr-1,2026-12-22,5a6917f,sma_top,route of a four-buffer case,,,,,0,,,why the designed H-tree nets route at the least width: the kit's width table on M4 to M7 has no twice the least width (0.048 and 0.064 um) and the router writes such a rule's wires as taper without its spacing; a rule of twice the spacing alone is kept (coupling 45.3 to 26.7 fF; far load 165.1 to 137.5 ps in the crowded case); table widths (0.12 and 0.16 um) are kept too (1185 ohm against 3974); no layout of the top made; see clock-ndr-1.rst
