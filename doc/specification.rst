@@ -409,7 +409,7 @@ stream inputs       the registers that take a stream input through
 =================== ======================================================
 
 The trunk runs down the central column channel to the H-tree, whose nets are
-routed at twice the width and spacing. The H-tree has cell rows only in the
+routed at twice the spacing and the least width. The H-tree has cell rows only in the
 row channels, so rows 1 and 3 reach their drivers through one row pitch of
 M7 more than rows 0 and 2. Rows 0 and 2 take a trim buffer in its place. The
 designed buffers stand on cell rows that no M6 supply strap covers, so that
@@ -439,8 +439,10 @@ coupling at the far end. Rows 0 and 2 of the tiles are trimmed 15 ps
 against rows 1 and 3, the mean gap that sign-off reads between the pairs
 beyond the tree stage's estimate. On main's layouts the flow reads the tile
 clock pins 8.2 ps early to 0.5 ps late against sign-off (run
-top-signoff-9). The H-tree's nets carry a rule of twice the width and
-spacing, but their routed segments come out at the default width.
+top-signoff-9). The H-tree's nets keep the least width, because the kit's
+width table on M4 to M7 has no step between it and five times it, and the
+router drops a rule of any width that the table lacks, spacing included
+(run clock-ndr-1).
 
 Port timing
 -----------

@@ -264,10 +264,13 @@ set input_tap [clock_buffer clock_input_tap_buffer BUFx12f_ASAP7_75t_L [expr {$m
 clock_net clock_input_branch $input_branch [list [$input_tap findITerm A]]
 set input_net [clock_net clock_input $input_tap $input_pins]
 
-# Route the designed nets at twice the width and spacing. Sign-off's
-# extraction puts a long wire's coupling at its far end, which read the
-# H-tree's rows up to 28 ps slower than the layout's own extraction did.
-create_ndr -name clock_designed -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the designed nets at twice the spacing. Sign-off's extraction
+# puts a long wire's coupling at its far end, which read the H-tree's
+# rows up to 28 ps slower than the layout's own extraction did. The rule
+# keeps the least width, because the kit's width table on M4 to M7 has no
+# step between it and five times it, and the router drops a rule whose
+# width the table lacks, spacing included (run clock-ndr-1).
+create_ndr -name clock_designed -spacing {M4:M7 *2}
 set designed_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [regexp {^clock_(root|trunk|centre|north|south|row\d)} [$net getName]]} {
@@ -275,7 +278,7 @@ foreach net [$block getNets] {
     lappend designed_nets [$net getName]
   }
 }
-puts "Designed nets at twice the width and spacing: [llength $designed_nets]"
+puts "Designed nets at twice the spacing: [llength $designed_nets]"
 
 # Legalize the designed buffers near their places, then hold them there
 detailed_placement
