@@ -96,3 +96,7 @@ top-route-34,2026-12-21,0b1eaf2,sma_top,final,15.2,0.0,13.0,0,,65550,,developmen
 top-signoff-9,2026-12-22,0b1eaf2,sma_top,sign-off,18.5,0.0,11.6,0,0,65550,9404,whole sign-off of top-route-34 with --record: SIGNOFF PASS; 28 checks pass; port skew 37.8 ps at SS; IR VDD 0.85% and VSS 1.40% with the last VSS strap 40 um below the north edge; power 123.12 mW; flow within 3.3 ps of sign-off on setup SS and hold; see top-signoff-9.rst
 top-ir-9,2026-12-22,0b1eaf2,sma_top,sign-off ir,,,,,,,,top-route-34 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.86%; see top-signoff-9.rst
 clock-ndr-1,2026-12-22,5a6917f,sma_top,route of a four-buffer case,,,,,0,,,why the designed H-tree nets route at the least width: the kit's width table on M4 to M7 has no twice the least width (0.048 and 0.064 um) and the router writes such a rule's wires as taper without its spacing; a rule of twice the spacing alone is kept (coupling 45.3 to 26.7 fF; far load 165.1 to 137.5 ps in the crowded case); table widths (0.12 and 0.16 um) are kept too (1185 ohm against 3974); no layout of the top made; see clock-ndr-1.rst
+top-route-35,2026-12-22,e547f02,sma_top,final,19.1,0.0,12.6,0,,,,development build from synthesis with the designed H-tree nets at twice the spacing and least width (kept by the router); tile-final-6 identical to release 1.2's tile; tile pins within -3.7 to +2.9 ps of sign-off; see top-signoff-11.rst
+tile-signoff-8,2026-12-22,e547f02,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,whole sign-off in the development build of trial-ndr: SIGNOFF PASS 26; tile identical to release 1.2; see top-signoff-11.rst
+top-signoff-11,2026-12-22,e547f02,sma_top,sign-off,17.7,0.0,11.9,0,0,,9596,whole sign-off of top-route-35 with --record (after a first --only slack electrical clocks run that passed alike): SIGNOFF PASS 28; port skew 36.1 ps; IR VDD 0.85% VSS 1.35%; power 123.21 mW; own checks 14 of 14 (port timing +15.2 ps; latest flop 547.7 ps; skew 69.3/48.5 ps); see top-signoff-11.rst
+top-ir-11,2026-12-22,e547f02,sma_top,sign-off ir,,,,,,,,top-route-35 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.85%; see top-signoff-11.rst

@@ -19,15 +19,15 @@ sma_top,bench_cycles,2110
 sma_top,bench_dense_step_cycles,31.12
 sma_top,bench_metadata_packet_cycles,1
 sma_top,bench_peak_window_rate_pct,100
-sma_top,cell_area_um2,9403.52
+sma_top,cell_area_um2,9595.91
 sma_top,core_area_um2,180727
 sma_top,die_area_um2,182575
 sma_top,excepted_endpoints,0
 sma_top,exceptions,2
-sma_top,hold_slack_ns,0.011634
+sma_top,hold_slack_ns,0.0119
 sma_top,period_ns,0.889
-sma_top,power_mw,123.117
-sma_top,setup_slack_ns,0.018516
+sma_top,power_mw,123.215
+sma_top,setup_slack_ns,0.017655
 sma_top,synth_cells,21494
 sma_top,timed_endpoints,50660
-sma_top,wire_length_um,1.88113e+06
+sma_top,wire_length_um,1.8796e+06
