@@ -10,7 +10,11 @@ empty build folder, started at 14:13 on 2026-12-22 and ended at 15:33 on a
 new machine whose build cache was empty. It rebuilt both levels from RTL to
 GDS at four threads (runs tile-signoff-9, top-signoff-12 and top-ir-12) and
 ran every own check on their layouts. ``make pictures`` and ``make
-views-check`` were started in the same clone afterwards.
+views-check`` ran in the same clone afterwards: the pictures were drawn
+(not committed; the README shows release 1.2's layouts) and the views check
+passed 18 items at each level, the hand-off SDC giving the committed
+constraints' slack (tile func setup +22.278 ps and hold +24.281 ps, top
++19.338 ps and +34.009 ps, at SS on the layout's own extraction).
 
 Each sign-off figure equals that of the development build's runs
 tile-signoff-8 and top-signoff-11. With ``--record`` the command wrote the
