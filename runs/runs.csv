@@ -110,3 +110,5 @@ top-ir-11,2026-12-22,e547f02,sma_top,sign-off ir,,,,,,,,top-route-35 with the la
 tile-signoff-9,2026-12-22,54432f9,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,make signoff on a clean checkout of 54432f9 on a new machine: SIGNOFF PASS 26; figures equal to tile-signoff-8; not a release; see top-signoff-12.rst
 top-signoff-12,2026-12-22,54432f9,sma_top,sign-off,17.7,0.0,11.9,0,0,67150,9596,make signoff on a clean checkout of 54432f9 (H-tree at twice the spacing): SIGNOFF PASS 28; port skew 36.1 ps; IR VSS 1.35%; power 123.21 mW; own checks 14 of 14 (port timing +15.2 ps; latest flop 547.7 ps; skew 69.3/48.5 ps); figures equal to top-signoff-11; not a release; see top-signoff-12.rst
 top-ir-12,2026-12-22,54432f9,sma_top,sign-off ir,,,,,,,,clean checkout of 54432f9 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.85%; see top-signoff-12.rst
+tile-views-5,2026-12-22,54432f9,sma_tile,views,,,,,,,,views check on the clean checkout of 54432f9 (make views-check in its clone): 18 items pass; func setup +22.278 ps and hold +24.281 ps at SS on the layout's own extraction; see top-signoff-12.rst
+top-views-5,2026-12-22,54432f9,sma_top,views,,,,,,,,views check on the clean checkout of 54432f9: 18 items pass; func setup +19.338 ps and hold +34.009 ps at SS on the layout's own extraction (sign-off +17.7 ps); see top-signoff-12.rst
