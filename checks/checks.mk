@@ -108,8 +108,10 @@ port-timing-fault:
 flat-timing:
 	TILE_SIGNOFF=$(TILE_SIGNOFF_RUN) TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) bash checks/flat_timing.sh
 
-# The fault gives every net of the tile ten times its capacitance; only the
-# functional mode at SS is run
+# The first fault gives every net of the tile ten times its capacitance;
+# only the functional mode at SS is run. The second holds the scan enable
+# at the tile's port in shift mode, which stops the clock at every gate:
+# the tile alone, at FF, must then find flops without a clock arrival.
 flat-timing-fault:
 	rm -rf $(CHECKS_FAULTS)/flat_timing
 	mkdir -p $(CHECKS_FAULTS)/flat_timing/run/layout $(CHECKS_FAULTS)/flat_timing/run/parasitics
@@ -119,6 +121,13 @@ flat-timing-fault:
 	$(call expect_failure,TILE_SIGNOFF=$(CHECKS_FAULTS)/flat_timing/run TOP_SIGNOFF=$(TOP_SIGNOFF_RUN) MODES=func CORNERS=SS \
 	  WORK=$(CHECKS_FAULTS)/flat_timing/check bash checks/flat_timing.sh,'^FAIL  setup func SS:',\
 	  $(CHECKS_FAULTS)/flat_timing/check.log)
+	mkdir -p $(CHECKS_FAULTS)/flat_timing/constraints
+	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' constraints/sma_tile.shift.sdc \
+	  > $(CHECKS_FAULTS)/flat_timing/constraints/sma_tile.shift.sdc
+	! cmp -s constraints/sma_tile.shift.sdc $(CHECKS_FAULTS)/flat_timing/constraints/sma_tile.shift.sdc
+	$(call expect_failure,TILE_SIGNOFF=$(TILE_SIGNOFF_RUN) LEVEL=sma_tile MODES=shift CORNERS=FF \
+	  SDC_DIR=$(CHECKS_FAULTS)/flat_timing/constraints WORK=$(CHECKS_FAULTS)/flat_timing/check_shift \
+	  bash checks/flat_timing.sh,'^FAIL  clock arrival shift FF: 151 of 5412 flops',$(CHECKS_FAULTS)/flat_timing/check_shift.log)
 
 # Utilization and aspect of the final tile, die aspect and channels of the top
 outline:

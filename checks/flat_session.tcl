@@ -74,24 +74,14 @@ if {$level eq "sma_top"} {
   read_spef $::env(TILE_SPEF)
 }
 
-# Read the mode's constraints with the clock tree built, so that port
-# budgets count from the mean arrival and the clocks are propagated
-puts "reading the $mode constraints ([elapsed] s)"
+# Read the mode's committed constraints with the clock tree built, so
+# that port budgets count from the mean arrival and the clocks are
+# propagated. SDC_DIR names another folder of constraints, for a fault.
+set sdc_dir [file normalize [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]]
+puts "reading the $mode constraints from $sdc_dir ([elapsed] s)"
 set ::clock_tree_built 1
-set root [pwd]
-read_sdc $root/constraints/$level.$mode.sdc
+read_sdc $sdc_dir/$level.$mode.sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-
-# The timer passes no clock edge through a clock gate whose scan enable is
-# held at 1, which would leave every gated flop untimed in shift mode. Hold
-# the scan enable of the flops instead, and leave the gates' free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
-  set flop_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  set_case_analysis 1 $flop_enables
-  puts "scan enable held at [llength $flop_enables] flops, clock gates left free"
 }
 puts "session ready, $mode at $corner ([elapsed] s)"

@@ -25,6 +25,28 @@ proc write_paths {path_ends file} {
   sta::redirect_file_end
 }
 
+# Every flop must see a rising edge of the clock under the mode's
+# constraints, or its paths go untimed. Macros and clock gates are no
+# flops; the arrivals are the sign-off arrival procedures' own.
+puts "clock arrival at the flops ([elapsed] s)"
+set flops {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} continue
+  if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+  lappend flops $pin
+}
+set clocked [dict create]
+foreach {clock pins means} [::clock_arrival::measure clk] break
+dict for {pin corners} $pins { dict set clocked [get_full_name $pin] 1 }
+set unclocked [lmap pin $flops {
+  if {[dict exists $clocked [get_full_name $pin]]} continue
+  get_full_name $pin
+}]
+set example [expr {[llength $unclocked] > 0 ? ", such as [lindex [lsort $unclocked] 0]" : ""}]
+judge [expr {[llength $flops] > 0 && [llength $unclocked] == 0}] "clock arrival $mode $corner" \
+  "[expr {[llength $flops] - [llength $unclocked]}] of [llength $flops] flops see a rising clock edge$example"
+
 foreach {check side} {setup max hold min} {
 
   # Worst path of the whole block

@@ -11,9 +11,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan_en high: during shift every scan flop takes SI and every
-# clock gate passes the clock, so the chains form whole shift registers
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan enable high at the scan flops: during shift every scan
+# flop takes SI, so the chains form whole shift registers. The clock
+# gates' scan enable is left free, because the timer passes no clock edge
+# through a gate whose scan enable is held at 1 and would leave every
+# register behind a gate untimed; free, it lets the clock through, as the
+# gates do in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -13,10 +13,7 @@ read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Take the register nearest the mean arrival, as the committed
-# constraints do through the arrival procedures, and read its early and late arrival.
-# In shift mode the timer passes no clock through a gate whose scan
-# enable is held at 1, so the registers behind gates drop out there, as
-# they do in sign-off.
+# constraints do through the arrival procedures, and read its early and late arrival
 set mean [mean_clock_arrival clk]
 set count [dict size [lindex [::clock_arrival::measure clk] 1]]
 set words [at_mean_arrival clk]

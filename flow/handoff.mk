@@ -8,9 +8,7 @@ HANDOFF_CORNERS := SS TT FF
 # Constraints for the chip, one file a mode, with the clock arrival that
 # the port delays count from in place of the arrival procedures' reference register.
 # The open timer measures it on the final netlist and the level's own
-# parasitics, one mode and corner a session, because the layout tool's
-# timer clocks the registers behind gates in shift mode, where sign-off's
-# timer does not.
+# parasitics, one mode and corner a session.
 TIMER_VERSION = $(shell sta -version 2>&1)
 TCL_VERSION = $(shell echo 'puts [info patchlevel]' | tclsh)
 

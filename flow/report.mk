@@ -33,7 +33,8 @@ $(VT_TIMING_DIR)/sma_top.%.tsv: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $
 
 # The report must stop on a session whose database or parasitics are
 # missing, on a database with a flop off the clock, on a line that it
-# cannot parse and on a session without its clock cells
+# cannot parse, on a session without its clock cells and on a top session
+# without its worst SRAM path
 VT_TIMING_FAULTS := build/reports/faults/vt_timing
 vt_timing_fault_session = LEVEL=sma_tile CORNER=SS MODE=func DATABASE=$(1) PARASITICS=$(2) \
   OUTPUT=$(VT_TIMING_FAULTS)/sma_tile.SS.func.tsv $(call lay_out,flow/report/vt_timing.tcl,$(VT_TIMING_FAULTS)/session.log)
@@ -52,12 +53,18 @@ vt-timing-report-fault: $(VT_TIMING_SESSIONS)
 	cp $(VT_TIMING_SESSIONS) $(VT_TIMING_FAULTS)/unclocked/
 	sed -i '/^setup/a slack -3.0' $(VT_TIMING_FAULTS)/unparsed/sma_top.FF.shift.tsv
 	sed -i '/^clock\t/d' $(VT_TIMING_FAULTS)/unclocked/sma_tile.SS.func.tsv
+	mkdir -p $(VT_TIMING_FAULTS)/no_sram
+	cp $(VT_TIMING_SESSIONS) $(VT_TIMING_FAULTS)/no_sram/
+	sed -i '/^sram_setup\t/d' $(VT_TIMING_FAULTS)/no_sram/sma_top.SS.func.tsv
 	$(call expect_failure,python3 flow/report/vt_timing.py --output $(VT_TIMING_FAULTS)/vt_timing.rst \
 	  $(VT_TIMING_FAULTS)/unparsed/*.tsv,'^ERROR  unparsed line [0-9]+ of .*sma_top.FF.shift.tsv: slack -3.0',\
 	  $(VT_TIMING_FAULTS)/unparsed.log)
 	$(call expect_failure,python3 flow/report/vt_timing.py --output $(VT_TIMING_FAULTS)/vt_timing.rst \
 	  $(VT_TIMING_FAULTS)/unclocked/*.tsv,'^ERROR  .*sma_tile.SS.func.tsv lacks clock cells',\
 	  $(VT_TIMING_FAULTS)/unclocked.log)
+	$(call expect_failure,python3 flow/report/vt_timing.py --output $(VT_TIMING_FAULTS)/vt_timing.rst \
+	  $(VT_TIMING_FAULTS)/no_sram/*.tsv,'^ERROR  .*sma_top.SS.func.tsv lacks sram_setup',\
+	  $(VT_TIMING_FAULTS)/no_sram.log)
 
 # Extraction of a routed level against sign-off's, net by net and layer
 # by layer, with the level timed at SS and FF on sign-off's parasitics,

@@ -13,6 +13,9 @@ CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 CELL_KINDS = ("SLVT", "LVT", "RVT", "taps", "fill", "decap", "macros")
 CHECKS = ("setup", "hold")
+SRAM_KEYS = tuple(f"sram_{check}" for check in CHECKS)
+# Tiles whose scan enable pin has a timing check in their view
+TILES = {"sma_tile": 0, "sma_top": 16}
 CLOCK_KINDS = ("buffer", "inverter", "gate")
 KIND_NAMES = {"buffer": "buffer", "inverter": "inverter", "gate": "clock gate"}
 PLACE_NAMES = {"tree": "no", "gated": "yes"}
@@ -25,7 +28,7 @@ class ReportError(Exception):
 
 
 # Read one session's figures, refusing any line it does not know
-def read_session(path):
+def read_session(path, level):
     figures = {"cells": {}, "clock": {}}
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -44,6 +47,8 @@ def read_session(path):
                 figures[key] = (int(fields[1]), int(fields[2]))
             elif key == "endpoints" and len(fields) == 2:
                 figures[key] = int(fields[1])
+            elif key in SRAM_KEYS and len(fields) == 4:
+                figures[key] = (float(fields[1]), fields[2], fields[3])
             elif key in CHECKS and len(fields) == 5:
                 figures[key] = (float(fields[1]), int(fields[2]), fields[3], fields[4])
             elif key == "end" and len(fields) == 1 and number == len(lines):
@@ -52,7 +57,10 @@ def read_session(path):
                 raise ValueError
         except ValueError:
             raise ReportError(f"unparsed line {number} of {path}: {line[:100]}")
-    missing = [key for key in ("database", "parasitics", "sinks", "endpoints", "end") + CHECKS if key not in figures]
+    wanted = ("database", "parasitics", "sinks", "endpoints", "end") + CHECKS
+    if level == "sma_top":
+        wanted += SRAM_KEYS
+    missing = [key for key in wanted if key not in figures]
     if not figures["clock"]:
         missing.append("clock cells")
     missing += [f"cells {kind}" for kind in CELL_KINDS if kind not in figures["cells"]]
@@ -112,7 +120,7 @@ def main():
         print(f"reading {path}", flush=True)
         if tuple(parts[:3]) in sessions:
             raise ReportError(f"two sessions of {' '.join(parts[:3])}")
-        sessions[tuple(parts[:3])] = read_session(path)
+        sessions[tuple(parts[:3])] = read_session(path, parts[0])
     for level in LEVELS:
         for corner in CORNERS:
             for mode in MODES:
@@ -166,12 +174,21 @@ def main():
                                  *(f"{count:,}" for count in counts)))
         reached.append(own[0]["sinks"])
 
-        # Compare the timed endpoints, since a session that times fewer has lost some
+        # Compare the timed endpoints, since a session that times fewer has
+        # lost some. Both corners of a mode time the same; shift mode times
+        # the scan enable of every clock gate and tile on top of the
+        # functional ones.
         timed = {(corner, mode): sessions[(level, corner, mode)]["endpoints"] for corner in CORNERS for mode in MODES}
-        if len(set(timed.values())) != 1:
-            detail = ", ".join(f"{mode} at {corner} {count:,}" for (corner, mode), count in timed.items())
-            raise ReportError(f"{level} times different numbers of endpoints: {detail}")
-        endpoints[level] = timed[(CORNERS[0], MODES[0])]
+        detail = ", ".join(f"{mode} at {corner} {count:,}" for (corner, mode), count in timed.items())
+        gates = sum(count for (kind, _, _, _), count in clock.items() if kind == "gate")
+        for mode in MODES:
+            if len({timed[(corner, mode)] for corner in CORNERS}) != 1:
+                raise ReportError(f"{level} times different numbers of endpoints at the corners: {detail}")
+        endpoints[level] = {mode: timed[(CORNERS[0], mode)] for mode in MODES}
+        if endpoints[level]["shift"] != endpoints[level]["func"] + gates + TILES[level]:
+            raise ReportError(f"{level} times {endpoints[level]['shift'] - endpoints[level]['func']:,} more "
+                              f"endpoints in shift mode than in functional mode, not its {gates:,} clock gates "
+                              f"and {TILES[level]} tiles: {detail}")
 
     commit, changed = read_commit(arguments.output)
 
@@ -232,8 +249,11 @@ def main():
         "------",
         "",
         paragraph("Slack is the worst over all endpoints, in ps, and Missed counts the endpoints below 0. "
-                  f"Every session times the same endpoints in both modes, {endpoints['sma_tile']:,} in the "
-                  f"tile and {endpoints['sma_top']:,} in the top."),
+                  "Both corners of a mode time the same endpoints: in functional mode "
+                  f"{endpoints['sma_tile']['func']:,} in the tile and {endpoints['sma_top']['func']:,} in the top, "
+                  f"and in shift mode {endpoints['sma_tile']['shift']:,} and {endpoints['sma_top']['shift']:,}, "
+                  "which adds the scan enable of each clock gate and, in the top, of each tile, free in that "
+                  "mode."),
         "",
     ]
     for check in CHECKS:
@@ -245,6 +265,18 @@ def main():
                     rows.append((level, mode, corner, f"{slack:+,.1f}", f"{missed:,}", f"``{start}``", f"``{end}``"))
         text += [check.capitalize(), "~" * len(check), "",
                  table(("Level", "Mode", "Corner", "Slack", "Missed", "Startpoint", "Endpoint"), rows), ""]
+
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in CHECKS:
+                slack, start, end = sessions[("sma_top", corner, mode)][f"sram_{check}"]
+                rows.append((mode, corner, check, f"{slack:+,.1f}", f"``{start}``", f"``{end}``"))
+    text += ["Metadata SRAM paths", "~" * len("Metadata SRAM paths"), "",
+             paragraph("The worst path of the top that starts at a metadata SRAM or ends at one of its inputs. "
+                       "The SRAM's delays and its setup and hold times come from its typical view, scaled as the "
+                       "top's constraints say, so these slacks are estimates."), "",
+             table(("Mode", "Corner", "Check", "Slack", "Startpoint", "Endpoint"), rows), ""]
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:

@@ -191,6 +191,35 @@ foreach {check side} {setup max hold min} {
   puts $channel [join [list $check [format %.1f $slack] $missed $start $end] \t]
   puts [format "%s: worst %.1f ps from %s to %s, %d endpoints below 0" $check $slack $start $end $missed]
 }
+# Write the worst path into or out of the metadata SRAMs, whose timing
+# rests on their typical view, scaled as the constraints say
+if {$level eq "sma_top"} {
+  set srams [get_cells -filter "ref_name == fakeram7_256x32" *]
+  if {[llength $srams] == 0} {
+    stop "no metadata SRAM in the top"
+  }
+  set sram_inputs [get_pins -of_objects $srams -filter "direction == input"]
+  foreach {check side} {setup max hold min} {
+    set ends [concat \
+      [find_timing_paths -from $srams -path_delay $side -group_path_count 1 -sort_by_slack] \
+      [find_timing_paths -to $sram_inputs -path_delay $side -group_path_count 1 -sort_by_slack]]
+    if {[llength $ends] == 0} {
+      stop "no $check path into or out of an SRAM"
+    }
+    set worst [lindex $ends 0]
+    foreach path_end $ends {
+      if {[get_property $path_end slack] < [get_property $worst slack]} { set worst $path_end }
+    }
+    set slack [get_property $worst slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      stop "no finite $check slack at the SRAMs ($slack)"
+    }
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
+    puts $channel [join [list sram_$check [format %.1f $slack] $start $end] \t]
+    puts [format "SRAM %s: worst %.1f ps from %s to %s" $check $slack $start $end]
+  }
+}
 puts $channel end
 close $channel
 file rename -force $output.part $output
