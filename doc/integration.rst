@@ -218,7 +218,10 @@ shift       1             10 ns       scan shift at 100 MHz
 In shift mode every port has 4 ns outside, and in functional mode the tester
 holds the scan ports with 200 ps outside. ``scan_en`` reaches the flops and
 clock gates through a buffer tree and is not registered, so you must hold it
-stable in each mode.
+stable in each mode. The shift constraints hold it at 1 at the scan flops' SE
+pins and leave the clock gates' SE pins free, because a timer passes no clock
+edge through a gate whose scan enable is held at 1; time shift mode so, or the
+flops behind the gates go untimed.
 
 
 Power
@@ -278,5 +281,8 @@ port delays by corner. Timing is closed at SS (0.63 V, 100 C) for setup and
 hold, and at FF (0.77 V, 0 C) for hold.
 
 The metadata SRAMs are the abstract 256x32 macro of the ASAP7 platform, with
-one typical timing corner. Every figure that passes through them is an estimate,
-and the SRAM views must be replaced by those of a real memory before tape-out.
+one typical timing corner. The constraints scale that view by the kit's own
+spread between corners: its delays 1.36 times late and 0.80 times early, and
+its setup time 1.36 times, with its hold time kept at 50 ps. Every figure that
+passes through them is an estimate, and the SRAM views must be replaced by
+those of a real memory before tape-out.

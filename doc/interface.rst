@@ -6,7 +6,8 @@ The engine ``sma_top`` has one clock and three valid/ready streams. Weights,
 metadata, configuration and control arrive as packets on the weight stream,
 activations arrive as beats on the activation stream, and requantized results
 leave on the result stream. A transfer takes place at a rising edge of ``clk``
-at which valid and ready are both high.
+at which valid and ready are both high. Until the transfer you may drop valid
+or change the data; only the values at the transfer edge count.
 
 Every stream input goes straight into a register and every stream output comes
 straight from one. ``w_ready``, ``a_ready`` and ``r_valid`` are registers, so
@@ -49,7 +50,9 @@ and the chains exist only in the scan-inserted netlists.
 Weight stream
 =============
 
-Packets are taken in stream order, whatever their type.
+Packets are taken in stream order, whatever their type. Configuration and
+control packets take one stream cycle each, and a layer switch takes one once
+its conditions hold; the cost of a metadata packet is given under Metadata.
 
 ====== ============== ====================================================
 Type   Packet         Effect
@@ -234,7 +237,8 @@ m + 3     high            high                         low until results
 After reset the configuration registers hold their reset values, bank 0 is
 current and bank 1 is the load bank, the write pointer is 0, and no window,
 beat or result is held. Each tile has four credits. The metadata SRAMs keep
-their contents, which are undefined after power-up.
+their contents, which are undefined after power-up. A reset keeps the words of
+a held metadata packet that are already written and discards the others.
 
 
 Where requests meet

@@ -279,7 +279,9 @@ FIFO, whose output register drives ``r_valid`` and ``r_data``.
 
 The top holds the requests while the result FIFO cannot take all results in
 flight, so a slow receiver only slows the drain. No window of the next block is
-issued before the drain has read all accumulators.
+issued before the drain has read all accumulators. The time from a block's last
+weight transfer to its first result beat is free: this specification sets no
+bound on it.
 
 Layer switches
 --------------
@@ -288,8 +290,8 @@ A control packet can request a layer switch. The switch waits until both of
 these hold:
 
 * the engine is idle, which means that all windows of a started block have been
-  issued, the drain has finished and the requantize lanes are empty (results may
-  still sit in the result FIFO),
+  issued, the drain of the last block has finished and the requantize lanes are
+  empty (results may still sit in the result FIFO),
 * the decoder has written all four words of any metadata packet it holds.
 
 Then, in one cycle, the banks swap, the prefetch buffer is emptied and a read in
@@ -366,6 +368,16 @@ shift  1           10 ns    scan shift at 100 MHz
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. OCV is 5% early and late
 on cells and nets. Setup and hold are closed at SS (0.63 V, 100 C), and hold is
 also closed at FF (0.77 V, 0 C).
+
+The shift constraints hold ``scan_en`` at 1 at the scan flops' SE pins and
+leave the clock gates' SE pins free, since the timer passes no clock edge
+through a gate whose scan enable is held at 1; so every flop is timed in both
+modes. The metadata SRAM has a typical view only, which the constraints scale
+by the kit's own spread between corners, measured as the tile's mean clock
+arrival at SS and FF against TT: its delays 1.36 times late and 0.80 times
+early, and its setup time 1.36 times. Its hold time stays at the view's 50 ps,
+more than the 40 ps of the FF ratio. Figures that rest on the SRAM are
+estimates.
 
 Insertion delay and skew
 ------------------------
