@@ -122,7 +122,7 @@ flat-timing-fault:
 	  WORK=$(CHECKS_FAULTS)/flat_timing/check bash checks/flat_timing.sh,'^FAIL  setup func SS:',\
 	  $(CHECKS_FAULTS)/flat_timing/check.log)
 	mkdir -p $(CHECKS_FAULTS)/flat_timing/constraints
-	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' constraints/sma_tile.shift.sdc \
+	sed 's/^\( *\)set_case_analysis 1 \[get_pins .*/\1set_case_analysis 1 [get_ports scan_en]/' constraints/sma_tile.shift.sdc \
 	  > $(CHECKS_FAULTS)/flat_timing/constraints/sma_tile.shift.sdc
 	! cmp -s constraints/sma_tile.shift.sdc $(CHECKS_FAULTS)/flat_timing/constraints/sma_tile.shift.sdc
 	$(call expect_failure,TILE_SIGNOFF=$(TILE_SIGNOFF_RUN) LEVEL=sma_tile MODES=shift CORNERS=FF \

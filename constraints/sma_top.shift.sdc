@@ -28,8 +28,12 @@ set_timing_derate -late 1.36 -cell_check [get_lib_cells */fakeram7_256x32]
 # gates' scan enable is left free, because the timer passes no clock edge
 # through a gate whose scan enable is held at 1 and would leave every
 # register behind a gate untimed; free, it lets the clock through, as the
-# gates do in shift.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+# gates do in shift. The layout flow swaps the scan flops in, so a netlist
+# from synthesis has none, and nothing to hold.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
