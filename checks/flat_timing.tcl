@@ -26,8 +26,10 @@ proc write_paths {path_ends file} {
 }
 
 # Every flop must see a rising edge of the clock under the mode's
-# constraints, or its paths go untimed. Macros and clock gates are no
-# flops; the arrivals are the sign-off arrival procedures' own.
+# constraints, or its paths go untimed. Clock gates are left out, and so
+# are the cells that their Liberty marks as macros; the metadata SRAM's
+# view does not, so the top's count holds its two SRAMs with the flops.
+# The arrivals are the sign-off arrival procedures' own.
 puts "clock arrival at the flops ([elapsed] s)"
 set flops {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
