@@ -112,3 +112,13 @@ top-signoff-12,2026-12-22,54432f9,sma_top,sign-off,17.7,0.0,11.9,0,0,67150,9596,
 top-ir-12,2026-12-22,54432f9,sma_top,sign-off ir,,,,,,,,clean checkout of 54432f9 with the last VDD strap 40 um below the north edge: VDD 1.18% and VSS 0.85%; see top-signoff-12.rst
 tile-views-5,2026-12-22,54432f9,sma_tile,views,,,,,,,,views check on the clean checkout of 54432f9 (make views-check in its clone): 18 items pass; func setup +22.278 ps and hold +24.281 ps at SS on the layout's own extraction; see top-signoff-12.rst
 top-views-5,2026-12-22,54432f9,sma_top,views,,,,,,,,views check on the clean checkout of 54432f9: 18 items pass; func setup +19.338 ps and hold +34.009 ps at SS on the layout's own extraction (sign-off +17.7 ps); see top-signoff-12.rst
+flat-shift-1,2026-12-23,uncommitted,sma_tile,flat timing,,,,,,,,the flat check's new clock arrival step on the tile's final layout at FF in shift mode: with the former shift constraints (scan_en held at the port) 151 of 5412 flops see a rising clock edge and the step fails; with the new ones (SE held at the scan flops) 5412 of 5412 and it passes; shift hold +12.8 ps then +8.6 ps on the flow's extraction; see top-signoff-15.rst
+tile-signoff-10,2026-12-23,uncommitted,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,development build with the new shift constraints (tile layout unchanged): every check passes but record (timed_endpoints 24643 against 23736: the 907 clock gates' scan enable is timed in shift mode now); see top-signoff-15.rst
+top-signoff-13,2026-12-23,uncommitted,sma_top,sign-off,27.6,0.0,8.5,0,0,,10150,development build with the new constraints and a 0.80 early derate on the SRAM's hold check: SIGNOFF FAIL on sdc (derate/func and derate/shift: the derate helps by 20%) and record and the tile's verdict; port skew 23.8 ps; the layout differs from top-signoff-12's from global placement on; see top-signoff-15.rst
+top-signoff-14,2026-12-23,6fc53e0,sma_top,sign-off (slack electrical sdc clocks),30.8,0.0,7.7,0,0,,,the top laid out again with the SRAM's hold time left at the view's 50 ps: --only slack electrical sdc clocks passes (sdc 20 of 20); see top-signoff-15.rst
+tile-signoff-11,2026-12-23,6a0132a,sma_tile,sign-off,22.6,0.0,9.0,0,0,22105,4009,release run of release 1.3 (RECORD=1 make signoff on a clean checkout of 6a0132a): SIGNOFF PASS 26; tile layout equal to tile-signoff-10's; shift mode times every flop; see top-signoff-15.rst
+top-signoff-15,2026-12-23,6a0132a,sma_top,sign-off,30.8,0.0,7.7,0,0,73661,10676,release run of release 1.3: SIGNOFF PASS 28; port skew 23.4 ps; IR VDD 0.85% VSS 1.52%; power 124.1 mW; own checks 14 of 14 (port timing input setup +2.0 ps at SS and output hold +1.5 ps at 370 ps FF; latest flop 552.7 ps; skew 73.9/39.3 ps; flat func setup +22.6 hold +7.7; every flop clocked in both modes); layout equal to top-signoff-14's; see top-signoff-15.rst
+top-ir-15,2026-12-23,6a0132a,sma_top,sign-off ir,,,,,,,,release run of release 1.3 with the last VDD strap 40 um below the north edge: VDD 1.31% and VSS 0.96%; see top-signoff-15.rst
+tile-views-6,2026-12-23,6a0132a,sma_tile,views,,,,,,,,views check on the release run's layouts (make views-check in its clone): 18 items pass; func setup +22.278 ps and hold +24.281 ps at SS on the layout's own extraction; shift setup +5134.715 ps; see top-signoff-15.rst
+top-views-6,2026-12-23,6a0132a,sma_top,views,,,,,,,,views check on the release run's layouts: 18 items pass; func setup +30.487 ps and hold +12.699 ps at SS on the layout's own extraction (sign-off +30.8 ps); see top-signoff-15.rst
+extraction-3,2026-12-23,6a0132a,sma_top,parasitics report,,,,,,,,make parasitics-report on the release run's layout (top-signoff-15): the flow reads worst setup and hold within 3.7 ps of sign-off at SS and FF (FF setup +224.1 against +227.8); the clock pins of u_tile[4] to u_tile[7] 5.2 to 8.6 ps early at SS and u_tile[4] and u_tile[5] 7.3 ps early at FF; other tile clock pins within 2.3 ps; see top-signoff-15.rst
