@@ -153,10 +153,10 @@ are described in the specification, section Sign-off and verification.
        activation port and the result FIFO were changed so that ``a_valid``
        and ``r_ready`` reach only their registers, and the routing stage
        takes out the inputs' hold padding beyond 20 ps on the extracted
-       routes. In release 1.2 (release run top-signoff-10) input setup
-       against the neighbours is +10.6 ps at SS (``r_ready``), from -22.8 ps
-       in release 1.0 and +7.3 ps in release 1.1, and input hold +51.3 ps at
-       FF against 320 ps.
+       routes. In release 1.3 (release run top-signoff-15) input setup
+       against the neighbours is +2.0 ps at SS (``a_data``), from -22.8 ps
+       in release 1.0, +7.3 ps in release 1.1 and +10.6 ps in release 1.2,
+       and input hold +80.1 ps at FF against 320 ps.
      - own check ``make port-timing``, inputs and outputs at SS and FF, on the
        release run
    * - R15
@@ -198,5 +198,5 @@ are described in the specification, section Sign-off and verification.
      - low
      - The tile's width is held at 106.8 um at most.
      - sign-off goals of both levels, the tile's on its measured width
-       (``die_width_um``, 105.624 um in the release run tile-signoff-7);
+       (``die_width_um``, 105.624 um in the release run tile-signoff-11);
        ``make outline`` checks it too

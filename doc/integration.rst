@@ -11,8 +11,8 @@ the Interface document, and the floorplan and its derivation in the
 specification, section Floorplan.
 
 Unless a table says otherwise, the figures below come from the release run
-of release 1.2, a ``make signoff`` on a clean checkout of commit 5a6917f
-(runs top-signoff-10, tile-signoff-7 and top-ir-10, with the project's own
+of release 1.3, a ``make signoff`` on a clean checkout of commit 6a0132a
+(runs top-signoff-15, tile-signoff-11 and top-ir-15, with the project's own
 checks on the same layouts). Both levels are signed off, and every figure
 meets its target.
 
@@ -29,8 +29,8 @@ Quantity              Value                           Run
 ===================== =============================== ===============
 outline               466.992 by 390.960 um           own check
 width to height       1.194 (at most 1.2)             own check
-die area              182,575 um² (at most 186,000)   top-signoff-10
-tile                  105.624 by 71.280 um            tile-signoff-7
+die area              182,575 um² (at most 186,000)   top-signoff-15
+tile                  105.624 by 71.280 um            tile-signoff-11
 channels              8.424 um between tile columns,  own check
                       5.400 um between tile rows
 ===================== =============================== ===============
@@ -90,26 +90,26 @@ stream input, which see the clock a little before the rest of the top.
 Every flop must see the clock at most 590 ps after the ``clk`` pin at SS, late
 derate included. The table gives the clock arrival at the flops, measured flat
 across the hierarchy with sign-off's parasitics by the project's clock tree
-check (release run top-signoff-10 and its own checks). Each arrival is the
+check (release run top-signoff-15 and its own checks). Each arrival is the
 late one, with the 5% OCV derate.
 
 ========================= ================ ========================= =========================
 Figure                    Target           SS                        FF
 ========================= ================ ========================= =========================
-latest flop               590 ps at SS     578.0 ps (a tile flop)    359.9 ps
-earliest flop                              500.8 ps                  296.0 ps
-mean of all flops                          558.9 ps                  342.3 ps
-input registers (853)                      500.8 to 539.3 ps,        296.0 to 328.5 ps,
-                                           mean 525.7 ps             mean 312.6 ps
-output registers (35)                      525.1 to 542.6 ps,        318.6 to 328.5 ps,
-                                           mean 536.6 ps             mean 324.3 ps
-skew across all flops     100 ps           77.2 ps                   63.9 ps
+latest flop               590 ps at SS     552.7 ps (a top flop)     331.3 ps
+earliest flop                              478.8 ps                  292.0 ps
+mean of all flops                          501.6 ps                  310.4 ps
+input registers (853)                      499.5 to 529.3 ps,        292.0 to 308.3 ps,
+                                           mean 510.3 ps             mean 301.7 ps
+output registers (35)                      515.5 to 531.9 ps,        299.3 to 308.1 ps,
+                                           mean 527.8 ps             mean 305.8 ps
+skew across all flops     100 ps           73.9 ps                   39.3 ps
 ========================= ================ ========================= =========================
 
-The sixteen tiles' mean arrivals lie between 547.7 and 570.0 ps at SS, and
-the top's own flops spread 63.7 ps (mean 542.0 ps), from the input registers
+The sixteen tiles' mean arrivals lie between 488.3 and 508.3 ps at SS, and
+the top's own flops spread 53.2 ps (mean 527.8 ps), from the input registers
 to the column registers of the activation port. Sign-off's own clock check
-puts the port registers within 37.8 ps of their mean at SS (at most
+puts the port registers within 23.4 ps of their mean at SS (at most
 44.45 ps).
 
 
@@ -148,22 +148,23 @@ Sign-off counts the shares from the mean clock arrival at the registers of
 the block. The project's port timing check times them once more against an
 ideal clock at the latency of your flops, 590 ps at SS and both ends of the
 range under Neighbours' clock at FF. The table gives the worst slack of each
-direction (release run top-signoff-10 of release 1.2, with its parasitics).
-There the port registers saw the clock at a mean of 490.2 ps at SS and
-292.9 ps at FF, midway between early and late arrival.
+direction (release run top-signoff-15 of release 1.3, with its parasitics).
+There the port registers saw the clock at a mean of 476.1 ps at SS and
+282.4 ps at FF, midway between early and late arrival.
 
 ================ ================================== =========== ===========
 Check            SS, 590 ps                         FF, 320 ps  FF, 370 ps
 ================ ================================== =========== ===========
-input setup      +10.6 ps (``r_ready``)             +245.1 ps   +195.1 ps
-input hold       +176.1 ps                          +51.3 ps    +101.3 ps
-output setup     +97.7 ps                           +218.8 ps   +268.8 ps
-output hold      +158.8 ps                          +104.8 ps   +54.8 ps
+input setup      +2.0 ps (``a_data[209]``)          +213.8 ps   +163.8 ps
+input hold       +185.4 ps                          +80.1 ps    +130.1 ps
+output setup     +192.9 ps                          +275.4 ps   +325.4 ps
+output hold      +75.1 ps                           +51.5 ps    +1.5 ps
 ================ ================================== =========== ===========
 
-Every item passes. The least input setup at SS is on ``r_ready``, which
-reaches the result FIFO's write pointer through the bypass select, and the
-least output hold at FF on ``r_data``.
+Every item passes, two of them by little. The least input setup at SS is on
+``a_data``, which loads the activation port's beat register, and the least
+output hold at FF on ``r_data``, with your clock at the upper end of the
+range.
 
 
 Reset
@@ -250,22 +251,22 @@ Each metadata SRAM is counted at 6 mW, an estimate.
 ========== ====== ===== ============================ ===============
 Level      Rail   Limit Worst drop                   Run
 ========== ====== ===== ============================ ===============
-top        VDD    2%    0.85% (last VSS strap 40 um  top-signoff-10
+top        VDD    2%    0.85% (last VSS strap 40 um  top-signoff-15
                         below the north edge)
-top        VSS    2%    1.40% (same)                 top-signoff-10
-top        VDD    2%    1.18% (last VDD strap 40 um  top-ir-10
+top        VSS    2%    1.52% (same)                 top-signoff-15
+top        VDD    2%    1.31% (last VDD strap 40 um  top-ir-15
                         below the north edge)
-top        VSS    2%    0.86% (same)                 top-ir-10
-tile       VDD    1%    0.35% (2.5 mV)               tile-signoff-7
-tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-7
+top        VSS    2%    0.96% (same)                 top-ir-15
+tile       VDD    1%    0.35% (2.5 mV)               tile-signoff-11
+tile       VSS    1%    0.31% (2.2 mV)               tile-signoff-11
 ========== ====== ===== ============================ ===============
 
 The drops are percentages of the nominal 0.7 V, with the block's power at
-123 mW at TT on the testbench's workload run, each tile counted from its own
-run. The top's worst drops lie at the north edge between the two SRAMs,
-at x = 223.9 um for VSS and at x = 243.3 um (a leaf buffer of the top's
-clock) for VDD, each with its own strap at its worst offset, and in tile 5
-for VDD with the VSS strap at its worst (release run). The figure rests on the estimated SRAM power. Below y = 80 um the
+124 mW at TT on the testbench's workload run, each tile counted from its own
+run. Every rail's worst drop in the release run lies at the north edge
+between the two SRAMs, at a leaf buffer of the top's clock (x = 243.3 um),
+with either rail's strap at its worst offset. The figure rests on the
+estimated SRAM power. Below y = 80 um the
 run of commit 8cf6972 (top-signoff-3) read 0.60% on VSS with a strap 40 um above the south edge; no
 run put a VDD strap 40 um above the south edge.
 

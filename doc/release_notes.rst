@@ -2,11 +2,101 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 holds the design files of commit 6a0132a; the commits after it
+add documents and run records only. Both levels are signed off: the
+sign-off command ends SIGNOFF PASS at the tile and at the top, and every
+one of the project's own checks passes.
+
+What changed
+------------
+
+- Shift mode is timed at every flop. The shift constraints of both levels
+  held ``scan_en`` at 1 at the port, and the timer passes no clock edge
+  through a clock gate whose scan enable is held at 1, so sign-off's shift
+  mode and the hand-off shift constraints timed the ungated flops alone
+  (151 of 5,412 in a tile, 274 in the top). They now hold SE at 1 at the
+  scan flops' SE pins and leave the clock gates' free, and the scan enable
+  of each clock gate and tile is timed in shift mode. The flat timing check
+  reads the committed constraints and fails on a flop without a rising
+  clock arrival; it failed on the former constraints (run flat-shift-1),
+  and ``make flat-timing-fault`` plants that form.
+- The metadata SRAM's typical view is scaled by the kit's own spread
+  between corners, read off the tile's mean clock arrival (SS 1.359 and FF
+  0.800 times TT): 1.36 for its late delays and setup time and 0.80 for its
+  early delays, in place of 1.10 and 0.90 on its delays alone. Its hold
+  time stays at the view's 50 ps, since sign-off's sdc check refuses a
+  derate that eases a check (run top-signoff-13). ``make vt-timing-report``
+  names the worst SRAM path at SS and FF.
+- The designed H-tree nets keep twice the spacing at the least width
+  (record ``runs/clock-ndr-1.rst``). Release 1.2's rule of twice the width
+  was dropped by the router, spacing included, because the kit's width
+  table on M4 to M7 lacks that width.
+- The top's window latency assertion and its checks on returned credits
+  take the sampled reset (record ``runs/assertion-reset-1.rst``); the
+  synthesized netlist is unchanged.
+
+What the release holds is otherwise what release 1.2 held, listed below.
+
+The run
+-------
+
+The release was checked by one ``RECORD=1 make signoff`` on a fresh clone
+of commit 6a0132a with an empty build folder, from 04:23 to 05:51 on
+2026-12-23 (runs tile-signoff-11, top-signoff-15 and top-ir-15, and the own
+checks on their layouts; record ``runs/top-signoff-15.rst``). It rebuilt
+both levels from RTL to GDS at four threads. The final DEFs are byte for
+byte those of the development build's runs tile-signoff-10 and
+top-signoff-14. The views check on its layouts passed 18 items at each
+level (runs tile-views-6 and top-views-6).
+
+========================================= ===================== ==============================
+Item                                      Limit                 Release run
+========================================= ===================== ==============================
+Sign-off verdict, tile                    SIGNOFF PASS          PASS, 26 checks
+Sign-off verdict, top                     SIGNOFF PASS          PASS, 28 checks
+Setup and hold, tile                      no negative slack     +22.6 ps at SS, +9.0 ps at FF
+Setup and hold, top (estimate)            no negative slack     +30.8 ps at SS, +7.7 ps at FF
+Port-register skew, top (estimate)        at most 44.45 ps      23.4 ps at SS
+Port timing, neighbours (estimate)        no negative slack     input setup +2.0 ps at SS,
+                                                                output hold +1.5 ps at FF
+Static IR drop, top (estimate)            2% of the supply      VSS 1.52%, VDD 1.31%
+Top outline                               at most 186,000 um2   182,575 um2
+Power, top (sign-off's corner; estimate)                        124.1 mW
+Clock cells                               one Vt a branch       every clock cell LVT
+Own checks                                every one passes      every one passes
+========================================= ===================== ==============================
+
+The top's IR drop is given with each rail's last strap 40 um below the
+north edge. The top's figures rest on the metadata SRAM's typical-only view
+and are estimates.
+
+What is open
+------------
+
+The flow against sign-off
+  On release 1.3's layout the flow reads the worst setup and hold at both
+  corners within 3.7 ps of sign-off, but the clock pins of the tiles of
+  row 1 (``u_tile[4]`` to ``u_tile[7]``) 5.2 to 8.6 ps early at SS, over
+  its aim of 5 ps (run extraction-3); the cause was not read. The row
+  trims, branch targets and M6 and M7 resistance factor of the flow's
+  extraction were fitted without the spacing rule and were not fitted
+  again. It stands in ``signoff/pending``.
+
+Thin port margins
+  Release 1.3's layout has +2.0 ps of input setup against the neighbours at
+  SS and +1.5 ps of output hold with the neighbours' clock at 370 ps at FF
+  (+15.2 ps and +39.1 ps on top-signoff-12's layout). Both pass.
+
+The README lists the known weaknesses that do not fail a check.
+
 Release 1.2
 ===========
 
-Release 1.2 is the commit tagged ``v1.2``, whose design files are those of
-commit 5a6917f. Both levels are signed off: the sign-off command ends
+Release 1.2 is commit 9cac0a8, whose design files are those of commit
+5a6917f. Both levels are signed off: the sign-off command ends
 SIGNOFF PASS at the tile and at the top, and every one of the project's own
 checks passes.
 
@@ -95,8 +185,8 @@ The README lists the known weaknesses that do not fail a check.
 Release 1.1
 ===========
 
-Release 1.1 is the commit tagged ``v1.1``, whose design files are those
-of commit b9eecce. Both levels are signed off:
+Release 1.1 is commit 9a620c5, whose design files are those of commit
+b9eecce. Both levels are signed off:
 the sign-off command ends SIGNOFF PASS at the tile and at the top, and
 every one of the project's own checks passes.
 
@@ -181,7 +271,7 @@ do not fail a check.
 Release 1.0
 ===========
 
-Release 1.0 is commit 9e0e414 (tag ``v1.0``). It is not signed off. The
+Release 1.0 is commit 9e0e414. It is not signed off. The
 sign-off command ends SIGNOFF OPEN at both levels: at the tile only because
 its width goal names a figure (``width_um``) that the command does not
 measure, and at the top only because its levels check takes the tile's

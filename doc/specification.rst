@@ -449,14 +449,16 @@ metal: capacitance to sign-off's per um on M2 to M7, and the resistance of
 M6 and M7, on which the H-tree runs, raised by a quarter to stand for the
 coupling at the far end. Rows 0 and 2 of the tiles are trimmed 15 ps
 against rows 1 and 3, the mean gap that sign-off reads between the pairs
-beyond the tree stage's estimate. In release 1.2 the flow reads the tile
-clock pins 8.2 ps early to 0.5 ps late against sign-off (runs top-signoff-9
-and -10, whose layouts are equal); its H-tree's nets carry a rule of twice
-the width and spacing, but their routed segments come out at the least
-width, because the kit's width table on M4 to M7 has no step between it
-and five times it, and the router drops a rule of any width that the table
-lacks, spacing included (run clock-ndr-1). Main's rule keeps twice the
-spacing at the least width, which the router keeps (run top-signoff-11).
+beyond the tree stage's estimate. The designed H-tree nets keep twice the
+spacing at the least width, a rule that the router keeps; a rule of twice
+the width, as in release 1.2, is dropped by the router, spacing included,
+because the kit's width table on M4 to M7 has no step between the least
+width and five times it (run clock-ndr-1). With the spacing rule the flow
+read every tile clock pin within 3.7 ps of sign-off (run top-signoff-11),
+where release 1.2's layout read them 8.2 ps early to 0.5 ps late (runs
+top-signoff-9 and -10) and release 1.3's reads them 8.6 ps early to 0.4 ps
+late, row 1 the earliest (run extraction-3). The trims and the resistance
+factor were fitted without the spacing rule and were not fitted again.
 
 Port timing
 -----------
@@ -514,8 +516,8 @@ and no margin, after the rest of the top's. To keep the first pass off
 them, the flow declares their hold paths false for that pass alone and
 removes the exception before the second pass, which repairs them; no
 exception reaches the constraints, and sign-off times their hold in full
-(release run top-signoff-10 of release 1.2: hold +11.6 ps at FF for the
-whole top, and the own port timing check's input hold +51.3 ps against
+(release run top-signoff-15 of release 1.3: hold +7.7 ps at FF for the
+whole top, and the own port timing check's input hold +80.1 ps against
 neighbours at 320 ps). The routed repair keeps its 5 ps hold margin for
 every path. The output registers stay with the rest of the top, and their
 hold is padded where the neighbours need it.
@@ -736,8 +738,8 @@ clock gate LVT once the tree is built, and the top's stage also every
 buffer behind a gate. The tile's later stages bar the gate's other
 flavours, so that no repair moves a gate back. ``make vt-timing-report``
 counts the clock cells of both final databases by kind, flavour and level
-of the tree. In release 1.2 (release runs tile-signoff-7 and
-top-signoff-10) every clock cell of both levels is LVT:
+of the tree. In release 1.3 (release runs tile-signoff-11 and
+top-signoff-15) every clock cell of both levels is LVT:
 
 =========  ===============================  =======  =======  =======
 Level      Clock cells                      SLVT     LVT      RVT
@@ -745,9 +747,9 @@ Level      Clock cells                      SLVT     LVT      RVT
 tile       buffers ahead of the gates       0        155      0
 tile       clock gates                      0        907      0
 tile       buffers behind the gates         0        455      0
-top        buffers ahead of the gates       0        194      0
+top        buffers ahead of the gates       0        203      0
 top        clock gates                      0        979      0
-top        buffers behind the gates         0        1,009    0
+top        buffers behind the gates         0        1,004    0
 =========  ===============================  =======  =======  =======
 
 The tile's clock passes through at most seven clock cells, the top's
@@ -761,8 +763,8 @@ of the tile's cells (record ``runs/tile-clock-vt-1.rst``). Made LVT before
 the build, the gates took a buffer behind 850 of them and the tile over its
 utilization, so the gates are swapped after it.
 
-The mix after each stage of release 1.2's layouts (release runs
-tile-signoff-7 and top-signoff-10) is given below. The first four rows come from the flow's
+The mix after each stage of release 1.3's layouts (release runs
+tile-signoff-11 and top-signoff-15) is given below. The first four rows come from the flow's
 stage reports, and the last from the own Vt mix check.
 
 ========================== ======== ======== ======== ======== ======== ========
@@ -770,19 +772,20 @@ Stage                      Tile     Tile     Tile     Top      Top      Top
                            cells    SLVT     RVT      cells    SLVT     RVT
 ========================== ======== ======== ======== ======== ======== ========
 synthesis                  18,310   6.2%     82.4%    21,494   14.0%    73.9%
-placement                  20,129   8.2%     75.0%    59,845   16.5%    66.5%
-clock tree and repair      21,669   4.9%     73.1%    61,778   10.6%    71.6%
-global routing and repair  22,105   4.3%     74.3%    66,158   9.8%     72.9%
-final routed database      22,105   4.34%    74.26%   65,550   9.96%    72.25%
+placement                  20,129   8.2%     75.0%    62,508   13.1%    63.3%
+clock tree and repair      21,669   4.9%     73.1%    69,627   12.0%    63.7%
+global routing and repair  22,105   4.3%     74.3%    74,335   11.4%    65.8%
+final routed database      22,105   4.34%    74.26%   73,661   11.48%   65.47%
 ========================== ======== ======== ======== ======== ======== ========
 
 You get the worst slack and its path for each level, mode and corner, with
-the flow's extraction, from ``make vt-timing-report``. On release 1.2's
-layouts it reads every level, mode and corner without a violation: the top's
-functional setup +15.2 ps at SS and hold +13.0 ps at FF, the tile's
-+21.6 ps and +8.5 ps. Sign-off, with its own extraction, which is the one
-that judges, gave the tile setup +22.6 ps and hold +9.0 ps and the top
-setup +18.5 ps and hold +11.6 ps. The flow's extraction scales the kit's
+the flow's extraction, from ``make vt-timing-report``, and the worst path
+into or out of the metadata SRAMs. On release 1.3's layouts it reads every
+level, mode and corner without a violation: the top's functional setup
++30.3 ps at SS and hold +7.5 ps at FF, the tile's +21.6 ps and +8.5 ps, and
+the SRAMs' worst setup +96.3 ps at SS and hold +23.7 ps at FF. Sign-off,
+with its own extraction, which is the one that judges, gave the tile setup
++22.6 ps and hold +9.0 ps and the top setup +30.8 ps and hold +7.7 ps. The flow's extraction scales the kit's
 rules by metal to sign-off's (section Clock tree, run extraction-1), and no
 setup or hold violation comes with the Vt mix in sign-off's timing.
 

@@ -17,32 +17,32 @@ Views
 =====
 
 Every file is named after its level (``LEVEL`` below). The runs are listed
-in ``runs/runs.csv``. Runs tile-signoff-7 and top-signoff-10 are the release
-run of release 1.2 (commit 5a6917f), which wrote every view below from its
-own layouts, and runs tile-views-4 and top-views-4 are the views check on
-them.
+in ``runs/runs.csv``. Runs tile-signoff-11 and top-signoff-15 are the
+release run of release 1.3 (commit 6a0132a), which wrote every view below
+from its own layouts, and runs tile-views-6 and top-views-6 are the views
+check on them.
 
 ============ ============================ ============================== ================= ===================================
 View         File                         Written by                     Run               Check
 ============ ============================ ============================== ================= ===================================
-GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-7,   sign-off's DRC and LVS, passed in
-                                          final DEF, the tiles merged    top-signoff-10    both runs
+GDS          ``LEVEL.gds``                the stream stage, from the     tile-signoff-11,  sign-off's DRC and LVS, passed in
+                                          final DEF, the tiles merged    top-signoff-15    both runs
                                           into the top
-LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-7,   tile: every stage of the top and
-                                                                         top-signoff-10    the top's sign-off read it; top:
+LEF          ``LEVEL.lef``                the abstract stage             tile-signoff-11,  tile: every stage of the top and
+                                                                         top-signoff-15    the top's sign-off read it; top:
                                                                                            none
-netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-7,   the scan shift check (both levels,
-                                          the netlist stage, which       top-signoff-10    on the release run) and the views
+netlist      ``LEVEL.v``                  tile: the final stage; top:    tile-signoff-11,  the scan shift check (both levels,
+                                          the netlist stage, which       top-signoff-15    on the release run) and the views
                                           leaves out taps and fill                         check, which links and times both
-Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-7,   tile: the top's flow and sign-off
-             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-10    time the tiles with it; top: none
+Liberty      ``LEVEL_SS.lib``,            the timing view stage, one     tile-signoff-11,  tile: the top's flow and sign-off
+             ``LEVEL_TT.lib``,            corner a session, from the     top-signoff-15    time the tiles with it; top: none
              ``LEVEL_FF.lib``             functional constraints
                                           without a driving cell
-SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-7,   the views check reads it; sign-off
-             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-10    extracts its own
+SPEF         ``LEVEL_rcmax.spef`` (SS),   the final stage's extraction   tile-signoff-11,  the views check reads it; sign-off
+             ``LEVEL_rcmin.spef`` (FF),                                  top-signoff-15    extracts its own
              ``LEVEL_rctyp.spef`` (TT)
-SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-signoff-7,   the views check (tile-views-4,
-             ``LEVEL.shift.sdc``          constraint generator           top-signoff-10    top-views-4)
+SDC          ``LEVEL.func.sdc``,          the arrival stages and the     tile-signoff-11,  the views check (tile-views-6,
+             ``LEVEL.shift.sdc``          constraint generator           top-signoff-15    top-views-6)
 ============ ============================ ============================== ================= ===================================
 
 The netlists are scan-inserted, with every chain stitched. The top's GDS
@@ -84,10 +84,10 @@ budget and each output delay subtracts it. OpenSTA measures them on the
 final netlist and the level's own extracted parasitics, one mode and corner
 in each session, and the file names the reference register of each corner.
 
-In shift mode the timer passes no clock through a clock gate whose scan
-enable is held at 1. The registers behind gates then have no arrival, so
-the shift figures count the ungated registers alone, as sign-off does. The
-top has 274 of them in release 1.2.
+The shift constraints hold the scan enable at 1 at the scan flops' SE pins
+and leave the clock gates' free, since the timer passes no clock edge
+through a gate whose scan enable is held at 1. Every register then has an
+arrival in both modes, and the shift figures equal the functional ones.
 
 ========= ======= ====== ========== ========= ========== =========
 Level     Mode    Corner Registers  Mean (ps) Early (ps) Late (ps)
@@ -95,29 +95,30 @@ Level     Mode    Corner Registers  Mean (ps) Early (ps) Late (ps)
 sma_tile  func    SS     5,412      214.471   195.459    233.482
 sma_tile  func    TT     5,412      157.844   144.780    170.910
 sma_tile  func    FF     5,412      126.290   116.101    136.479
-sma_tile  shift   SS     151        208.373   190.433    226.359
-sma_tile  shift   TT     151        153.410   141.141    165.654
-sma_tile  shift   FF     151        122.629   113.098    132.073
-sma_top   func    SS     5,994      510.907   473.871    547.942
-sma_top   func    TT     5,994      384.031   356.219    411.844
-sma_top   func    FF     5,994      311.607   289.566    333.654
-sma_top   shift   SS     274        490.469   462.789    523.192
-sma_top   shift   TT     274        370.755   348.258    393.279
-sma_top   shift   FF     274        302.415   282.492    318.692
+sma_tile  shift   SS     5,412      214.471   195.459    233.482
+sma_tile  shift   TT     5,412      157.844   144.780    170.910
+sma_tile  shift   FF     5,412      126.290   116.101    136.479
+sma_top   func    SS     5,994      492.333   453.623    531.040
+sma_top   func    TT     5,994      362.511   336.254    388.762
+sma_top   func    FF     5,994      288.282   267.831    308.734
+sma_top   shift   SS     5,994      492.333   453.623    531.040
+sma_top   shift   TT     5,994      362.511   336.254    388.762
+sma_top   shift   FF     5,994      288.282   267.831    308.734
 ========= ======= ====== ========== ========= ========== =========
 
-The figures are those of the release run of release 1.2 (tile-signoff-7 and
-top-signoff-10). Both levels' moved with the flow's changes since release
-1.1 (tile 211.315 ps and top 498.528 ps at SS in func then, runs
-tile-views-3 and top-views-3). The
-top's figures at SS and FF are estimates (see below).
+The figures are those of the release run of release 1.3 (tile-signoff-11
+and top-signoff-15). The tile's equal release 1.2's; the top's moved with
+its new layout (510.907 ps at SS in func in release 1.2, run top-views-4).
+The top's figures at SS and FF are estimates (see below).
 
 
 Estimates
 =========
 
 The metadata SRAM has a typical timing view only, which stands in at every
-corner with its cell delays derated 10% each way. No arc of the top's
+corner, scaled by the kit's spread between corners: its delays 1.36 times
+late and 0.80 times early, and its setup time 1.36 times, with its hold time
+kept at 50 ps. No arc of the top's
 Liberty views passes through an SRAM, because a register stands between
 every port of the top and each SRAM. The top's branch of the clock tree drives the
 SRAMs' clock pins as well, though, with the load of their typical view. The
@@ -139,19 +140,20 @@ inputs and outputs, agree within 1 ps. ``make views-check-fault`` feeds the
 generator a corner without a measured arrival, and the check a file with a
 budget 5 ps too long and a port name that matches nothing. Both must fail.
 
-In runs tile-views-4 and top-views-4, on the release run's layouts of
-release 1.2, every item passed at both levels (18 each), and the hand-off
+In runs tile-views-6 and top-views-6, on the release run's layouts of
+release 1.3, every item passed at both levels (18 each), and the hand-off
 files gave the slack of the committed ones within 0.001 ps. These figures
 come from the layout's own extraction, and sign-off's, from its own, are in
 the README. The top's are estimates, and its functional setup reads
-+15.387 ps here where sign-off's extraction reads +18.5 ps (run
-top-signoff-10).
++30.487 ps here where sign-off's extraction reads +30.8 ps (run
+top-signoff-15). In shift mode the worst setup is the scan enable's, which
+is timed there at the clock gates and, in the top, at the tiles.
 
 ========= ====== ================ ===============
 Level     Mode   Setup at SS (ps) Hold at SS (ps)
 ========= ====== ================ ===============
 sma_tile  func   22.278           24.281
-sma_tile  shift  5,760.274        32.123
-sma_top   func   15.387           33.643
-sma_top   shift  5,391.170        43.133
+sma_tile  shift  5,134.715        24.281
+sma_top   func   30.487           12.699
+sma_top   shift  3,277.247        12.699
 ========= ====== ================ ===============
