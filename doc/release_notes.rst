@@ -6,9 +6,9 @@ Release 1.3
 ===========
 
 Release 1.3 holds the design files of commit 6a0132a; the commits after it
-add documents, run records and one comment in a check. Both levels are signed off: the
-sign-off command ends SIGNOFF PASS at the tile and at the top, and every
-one of the project's own checks passes.
+add documents, run records and one comment in a check. Both levels are
+signed off: the sign-off command ends SIGNOFF PASS at the tile and at the
+top, and every one of the project's own checks passes.
 
 What changed
 ------------
