@@ -124,3 +124,4 @@ top-views-6,2026-12-23,6a0132a,sma_top,views,,,,,,,,views check on the release r
 extraction-3,2026-12-23,6a0132a,sma_top,parasitics report,,,,,,,,make parasitics-report on the release run's layout (top-signoff-15): the flow reads worst setup and hold within 3.7 ps of sign-off at SS and FF (FF setup +224.1 against +227.8); the clock pins of u_tile[4] to u_tile[7] 5.2 to 8.6 ps early at SS and u_tile[4] and u_tile[5] 7.3 ps early at FF; other tile clock pins within 2.3 ps; see top-signoff-15.rst
 top-route-36,2026-12-23,7e10933,sma_top,global route (stopped),,,,,,65709,,"the top of 7e10933 laid out again beside top-signoff-13's build to compare stages: 59845 cells after placement (+28.3 ps) against 62508 (+42.5 ps) with the scaled SRAM view, so the layouts part at global placement; stopped after the global route; see top-signoff-15.rst"
 early-top-1,2026-12-23,b7162f1,sma_top,early sign-off,,,,,,,,"CI's early sign-off of the synthesized top failed exceptions: the new shift case analysis on the scan flops' SE pins matches no path in a netlist without scan flops; with the case analysis only where scan flops exist (6a0132a) the same early run passes lock, exceptions, constrained and sdc; CI then passed 18 of 18"
+vt-report-1,2026-12-23,uncommitted,both,vt timing report,,,,,,,,"make vt-timing-report on the development build with the new shift constraints: stopped on 'sma_tile times different numbers of endpoints' (shift 12775 against func 11868: the 907 clock gates' scan enable); the rule became shift = func + clock gates + tiles, which then stopped on the top (995 more, not its 979 gates) until the 16 tiles were counted; the report then read SRAM setup +85.4 ps at SS and hold +23.0 ps at FF; make vt-timing-report-fault caught all six planted faults, the missing SRAM path among them; see top-signoff-15.rst"

@@ -56,6 +56,16 @@ tile-signoff-10, top-signoff-13
   placement stage, 62,508 against 59,845 in a build of 7e10933 beside it),
   so every later figure moved.
 
+vt-report-1
+  ``make vt-timing-report`` on the development build first stopped on the
+  endpoint counts (the tile's shift mode timed 12,775 endpoints against
+  11,868 in func, its 907 clock gates' scan enable). The rule became shift
+  = func + clock gates + tiles; it stopped once more on the top (995 more,
+  not its 979 gates) until its 16 tiles, whose scan enable pins carry a
+  check in their view, were counted. ``make vt-timing-report-fault`` then
+  caught all six planted faults, the top session without its SRAM path
+  among them.
+
 top-signoff-14
   The top laid out again without the hold derate (the design files of
   6fc53e0), ``--only slack,electrical,sdc,clocks``: all four pass, sdc 20
@@ -154,5 +164,11 @@ slack in ps, with sign-off's own report beside::
 The tile clock pins read from 8.6 ps early to 0.4 ps late at SS in the
 flow against sign-off, and from 7.4 ps early to 0.9 ps late at FF. Those
 of row 1 (``u_tile[4]`` to ``u_tile[7]``) read 5.2 to 8.6 ps early at SS,
-and those of ``u_tile[4]`` and ``u_tile[5]`` 7.3 ps early at FF; the cause
-was not read. Every other pin is within 2.3 ps.
+and those of ``u_tile[4]`` and ``u_tile[5]`` 7.3 ps early at FF. Every
+other pin is within 2.3 ps. Row 1's trunk net ``clock_row1`` (226.7 um of
+M6) carries 14.7 fF of coupling at sign-off, the most of the four row
+trunks (10.1 to 10.5 fF on the others), against 9.4 fF in the flow, and its
+Elmore delay to the slowest pin reads 19.953 ps at sign-off against
+18.088 ps in the flow; its half rows read 0.7 to 1.0 ps later in the flow.
+The rest of the gap, in the delays of the buffers behind the trunk, was not
+traced.
